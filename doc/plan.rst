@@ -1,0 +1,361 @@
+Rotuma-CRF design plan
+======================
+
+Rotuma-CRF is the chain-replication forwarding unit of the storage NIC. A
+replicated write comes in from the transport engine as a header beat and 1 to
+64 payload beats of 64 bytes. The unit checks the write's sequence against its
+chain context, allocates one of 256 write records, writes the payload to local
+memory over a 512-bit AXI4 write master, and forwards the frame cut-through to
+the successor with a rewritten header. When the local write response and the
+successor's acknowledgment are both in, or the response alone on a tail chain,
+it acknowledges upstream and sends a completion to the host. What is seen at
+the ports and registers is in the interface specification. This plan gives the
+architecture, the cycle budgets, the floorplan and the clocking.
+
+The block is one flat level, ``rotuma_crf``, in ASAP7 at 943 ps (1.06 GHz at
+SS, 0.63 V, 100 C). It holds about 50,000 cells and ten SRAM macros. A
+partition boundary would cut the 512-bit and 1024-bit buses that the floorplan
+keeps short, so the block is laid out and signed off flat.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - job
+   * - ``crf_ingress``
+     - rx skid buffer, pipeline stages 1 to 4, header decode, beat count,
+       start-of-frame resynchronisation, pad beats, discard of rejected
+       frames, header rewrite, flow control of ``rx_tready``
+   * - ``crf_crc32c``
+     - CRC32C of 512 bits a cycle: partial of the beat in stage 2, state in
+       stage 3, compare at the last beat
+   * - ``crf_order``
+     - ``CHAIN_COUNT`` chain contexts in flops, order check in stage 3,
+       context update at the end of stage 3, chain stops, chain counters
+   * - ``crf_records``
+     - free-record picker, record state flops, per-chain response lists,
+       response and acknowledgment flags, ready picker, timeout ages,
+       retirement, record shares
+   * - ``crf_ackpath``
+     - acknowledgment intake, ``ack_out_`` register, completion queue
+   * - ``crf_fbuf``
+     - forwarding buffer on four macros, line packing, read-slice register,
+       egress
+   * - ``crf_pbuf``
+     - placement buffer on four macros, AW and W generation with the 4 KB
+       split, B intake, drain
+   * - ``crf_apb``
+     - APB4 slave on ``apb_clk``, request side of the handshake
+   * - ``crf_regs``
+     - request synchroniser and responder on ``clk``, global registers,
+       register bus to the units
+   * - ``crf_reset_ctrl``
+     - reset synchronisers, core reset sequencing, stream port gating, epoch
+   * - wrappers
+     - ``crf_sram_64x256``, ``crf_sram_256x64``, ``crf_clock_gate``,
+       ``crf_sync``, ``crf_reset_sync``
+
+``CHAIN_COUNT`` sizes the block. It is 16 as planned, and may be set from 8 to
+32 after the first synthesis with throughput unchanged. Each chain context is
+worth about 500 cells.
+
+Front-end pipeline
+------------------
+
+The front end is a four-stage pipeline behind a two-entry skid buffer. The
+skid buffer takes the ``rx_`` handshake and lets ``rx_tready`` be a register.
+A beat leaves the skid buffer into stage 1 only when both line buffers have
+room for it and for every beat already in stages 1 to 4, and the local write
+queue has room for a header. Stages 1 and 2 move every cycle that stage 3
+moves.
+
+- Stage 1 registers the beat. A pad beat is made here when a frame must be
+  closed (see the interface specification), and the skid buffer holds its
+  beat meanwhile.
+- Stage 2 decodes a header, copies the chain's base, successor, enable and
+  tail flags, forms the local address and checks it for overflow and a 4 KB
+  crossing. The CRC unit forms the partial of the beat.
+- Stage 3 runs the order check against the live expected sequence and state
+  flops of the chain. An accepted header needs a free record and the chain's
+  share: when either is missing, stage 3 holds and stages 1 and 2 and the
+  skid buffer hold behind it. The CRC state takes the partial, and at a last
+  beat it is compared with the digest.
+- At the edge that ends stage 3, an accepted header allocates its record,
+  advances the expected sequence and counts. A corrupt last beat stops its
+  chain at the same edge. The next header of the chain is therefore judged
+  against the updated context. It reaches stage 3 one cycle later at the
+  earliest, so no bypass is needed.
+- Stage 4 holds the beat with its record index. The header is rewritten on
+  the way into the line buffers.
+
+The order check reads the expected sequence and stopped state from the live
+flops, not from the stage 2 copy, because a header of the same chain can
+update them while this header is in stage 2.
+
+Line buffers
+------------
+
+Each line buffer (forwarding and placement) is 64 lines of 1024 bits in four
+``fakeram7_64x256`` macros. Macro ``i`` holds bits ``128i`` to ``128i + 127``
+of both beats of a line, so the beat select after a read stays inside the
+macro's slice. The forwarding buffer stores every beat of an accepted frame;
+the placement buffer stores payload and pad beats only. Sideband bits (last,
+poison, pad, start of frame) stay in flops beside the macros.
+
+The macros are single-ported and share a phase bit: even cycles write, odd
+cycles read. Each buffer moves one line in and one line out every two cycles.
+Beats are packed continuously across frames, so a line can hold one frame's
+last beat and the next frame's header.
+
+- A line is written once, in the first write slot after its second beat is
+  packed. A second beat that arrives in a write slot is written straight from
+  stage 4 together with the line register.
+- A half line is written only in a write slot that no full line claims, which
+  happens only after an idle input cycle, so a lone last beat is never held.
+  The line is written again when its second beat comes.
+- A read moves the line's unread beats on. The second beat's slice is
+  registered at the read, because ``rd_out`` is undefined in the following
+  write slot.
+- A line is read only when the egress has room for the beats it brings.
+
+Record manager
+--------------
+
+Each record has flops for its state (free, waiting, ready, picked), the
+number of write responses it still owes (1 or 2), its response, acknowledgment,
+error, corrupt, tail and timeout flags, its age (2 bits), its generation (8
+bits) and its successor in its chain's response list (8 bits). The record
+macro holds sequence, chain and length; the tag macro holds the sender's
+return tag.
+
+- The free picker keeps the next free index, searched round robin from the
+  last allocation, in a register, so that an allocation takes no search.
+- Each chain keeps a list of its records in allocation order, with head and
+  tail indices. Bursts of one AWID come back in order, so a write response
+  for chain ``c`` belongs to the head of ``c``'s list. The head leaves the
+  list when it owes no more responses.
+- The response flag and the acknowledgment flag are separate flops, so a
+  response and an acknowledgment for the same record in one cycle both land.
+- The ready picker has two stages: the first picks one candidate in each
+  group of 16 records, the second picks among the 16 groups. A record is
+  masked from the cycle the first stage picks it.
+- Retirement serves one record a cycle. It reads the record and tag macros
+  (both ``fakeram_256x64``), which are not tied to the line buffers' phase.
+  Allocation writes go through a four-entry queue that writes in cycles with
+  no retirement read, is forced when full, and is bypassed by a read of a
+  queued index.
+- The ack-out register and a four-entry completion queue take the retired
+  record. The record is freed when its completion enters the queue, and its
+  generation advances.
+
+Register bus
+------------
+
+``crf_regs`` serves each APB request on ``clk`` through a one-cycle register
+bus. In cycle ``t`` it drives ``reg_valid``, ``reg_write``, ``reg_addr[11:0]``,
+``reg_wdata[31:0]`` and ``reg_wstrb[3:0]``. A unit applies a write at the edge
+that ends ``t``, and returns its read data in cycle ``t + 1`` on its own
+``reg_rdata[31:0]`` (zero where the address is not its own). ``crf_regs`` ORs
+the read data and decodes which addresses exist.
+
+.. list-table:: Register owners
+   :header-rows: 1
+
+   * - addresses
+     - owner
+   * - 0x000, 0x004, 0x00C
+     - ``crf_regs`` (0x004 from ``crf_records`` and ``crf_reset_ctrl``
+       signals)
+   * - 0x008, 0x010, 0x014, 0x600 to 0x67C
+     - ``crf_records``
+   * - 0x01C
+     - ``crf_ackpath``
+   * - 0x018, 0x100 to 0x4FC
+     - ``crf_order``
+
+Unit interfaces
+---------------
+
+All internal signals are on ``clk``. ``reset`` is the core reset,
+``full_reset`` the full reset, both synchronous and active high. Each unit has
+``clk``, its reset, ``scan_en`` for its clock gate's test enable, and the
+register bus where it owns registers.
+
+.. list-table:: Front end (``crf_ingress``, ``crf_crc32c``, ``crf_order``) to the other units
+   :header-rows: 1
+
+   * - signal
+     - to
+     - meaning
+   * - ``beat_valid``, ``beat_data[511:0]``, ``beat_header``, ``beat_last``,
+       ``beat_poison``, ``beat_pad``
+     - fbuf, pbuf
+     - stage 4 output: one beat of an accepted frame, header already
+       rewritten; ``beat_last`` is the forwarded ``tlast``
+   * - ``cmd_valid``, ``cmd_addr[47:0]``, ``cmd_beats[6:0]``,
+       ``cmd_chain[7:0]``
+     - pbuf
+     - local write of an accepted frame, at the edge that ends stage 3
+   * - ``alloc_valid``, ``alloc_chain[7:0]``, ``alloc_seq[31:0]``,
+       ``alloc_length[6:0]``, ``alloc_tag[63:0]``, ``alloc_tail``,
+       ``alloc_bursts[1:0]``
+     - records
+     - allocation of the record ``next_index``, at the edge that ends
+       stage 3
+   * - ``verdict_valid``, ``verdict_record[7:0]``, ``verdict_corrupt``
+     - records
+     - verdict of a frame's last beat, at the edge that ends stage 3
+   * - ``fbuf_free[7:0]``, ``pbuf_free[7:0]``, ``cmd_free[3:0]``
+     - from fbuf, pbuf
+     - registered free beats and free local write commands, counting every
+       beat and command presented before the current cycle
+   * - ``free_ok``, ``quota_ok[CHAIN_COUNT-1:0]``, ``next_index[7:0]``,
+       ``next_generation[7:0]``
+     - from records
+     - registered: a record is free, chain ``c`` is below its share, and the
+       record that the next allocation takes
+   * - ``stop_valid``, ``stop_chain[7:0]``, ``stop_cause[1:0]``
+     - from records
+     - stop a chain for a write error (2) or timeout (3)
+   * - ``epoch[7:0]``
+     - from reset control
+     - current reset epoch
+
+.. list-table:: Other internal signals
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - meaning
+   * - ``resp_valid``, ``resp_chain[7:0]``, ``resp_error``
+     - pbuf to records
+     - a write response registered at the port, outside a drain
+   * - ``ackin_valid``, ``ackin_tag[63:0]``
+     - ackpath to records
+     - an acknowledgment registered at the port
+   * - ``drain_busy``
+     - pbuf to reset control
+     - the drain has work left
+   * - ``core_reset``, ``full_reset``, ``port_run``
+     - reset control to all
+     - core reset, full reset, and the enable that gates every stream valid
+       and ready output
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk``
+     - 0.943 ns in ``func``, 10 ns in ``shift``
+     - everything but the APB slave
+   * - ``apb_clk``
+     - 10 ns, asynchronous to ``clk``
+     - APB slave and its half of the handshake
+
+An APB access crosses as a four-phase request and acknowledge through
+two-flop synchronisers. Address, data, strobes and direction sit in unreset
+registers that load only while both the request and the synchronised
+acknowledge are low, so they are stable whenever the core samples them. The
+read data and error flag sit in core registers that are stable while the
+acknowledge is high.
+
+Each reset goes through ``crf_reset_sync``, three flops that assert and
+release synchronously. Synchronous assertion keeps the drain's beat counts in
+step with the fabric: an asynchronous assertion inside a W transfer's setup
+window could let the fabric take a beat that the drain does not count.
+``crf_reset_ctrl`` holds the core in reset while ``rst_n`` is low and while the
+drain has work, and gates the stream valid and ready outputs with the
+synchroniser's output one cycle ahead of the core reset, so no stream transfer
+is taken on the edge at which the core enters reset. The AXI4 outputs are not
+gated: the drain holds an offered AW or W until it is accepted. The request
+responder in ``crf_regs`` runs through a core reset and answers with PSLVERR
+meanwhile, so no APB access hangs. The full reset is ``rst_n`` and
+``apb_rst_n`` low together, synchronised to ``clk``; it clears the drain, the
+epoch and the responder.
+
+In ``scan_mode`` each synchroniser's output is replaced by its raw reset pin,
+so the tester controls the resets. Two timing modes are signed off: ``func``
+with ``scan_en`` and ``scan_mode`` at 0, and ``shift`` with both at 1 and both
+clocks at 10 ns.
+
+Scan and clock gating
+---------------------
+
+Full scan uses synchronous resets throughout, since no ASAP7 scan flop has an
+asynchronous reset. The reset synchronisers' flops are left out of the chains.
+Sixteen chains are stitched by location after the first global placement,
+fifteen on ``clk`` and one on ``apb_clk``; none ends on a synchroniser's first
+stage.
+
+Each unit has one instantiated unit-level clock gate. Its enable is the OR of
+the unit's registered busy signal, the input valid that wakes it, a registered
+copy of its reset, and the register-bus strobe or tick that writes it, so
+neither a first beat, a reset nor a configuration write is lost. Synthesis
+infers register-level gates below the unit gates from valid-qualified register
+enables. The gates' test enables take ``scan_en``. At least 85% of flops are
+behind a gate, and we aim at 92%.
+
+Floorplan
+---------
+
+The data flows west to east, so the long axis of the 2:1 outline runs west to
+east. The outline is sized from the trial netlist's cell area at 47%
+utilisation. The plan's first estimate of 8,000 to 10,000 um\ :sup:`2` of
+cells and 13,853 um\ :sup:`2` of macros gives a core of about 310 x 155 um.
+
+.. code-block:: text
+
+               N: clk (NW corner), apb_*, scan_*, resets
+      +---------------------------------------------------------------+
+      | regs, CDC | north corridor: 512-bit beat bus to the east block |
+    W | ingress   |  P0 |ch| P2     records      F0 |ch| F2   egress  | E
+   rx | CRC       |  P1 |  | P3   R0 | R1       F1 |  | F3   fwd,    | fwd
+   ack_in order   |  host strip: AW, W, B, completion      ack_out   | ack_out
+      +---------------------------------------------------------------+
+               S: axi_*, cpl_*
+
+- Each line buffer is a 2 x 2 block of macros. The left column is mirrored
+  (pins east) and the right column unmirrored (pins west), facing a 24 um
+  channel that holds the buffer's packing, read-slice registers and the
+  macro inputs' hold buffers. Stacked macros abut; halos are 2 um.
+- The placement block sits west of centre above a 20 um host strip, its
+  channel mouth facing the ``axi_w*`` pins. The forwarding block sits east,
+  15 um short of the east edge, with the egress registers in that strip.
+- The record macros face each other between the two blocks, with the record
+  manager and the ack path around them.
+- The 512-bit beat bus reaches the forwarding block through the north
+  corridor on M4 and M6. Over a macro only M6 runs west to east, which gives
+  about 1,300 tracks per block height after the straps.
+- Pins on the west and east edges use M4 and M6, and on the north and south
+  edges M5 and M7. Signals stay on M1 to M7; power uses M8 and M9 as well.
+
+Clock tree and power grid
+-------------------------
+
+The clock enters within 10 um of the northwest corner. A buffered trunk on M6
+and M7 with a double-width rule runs east along the north corridor and south
+at each block to the unit-level gates. Insertion is at most 350 ps from
+``clk`` and skew at most 80 ps over all ``clk`` sinks, SRAM clock pins
+included, at every corner. The SRAM clock pins are balanced sinks of the
+register tree. Port registers stay within 30 ps of the mean arrival, and port
+delays count from that mean, because the neighbours are balanced to the same
+350 ps insertion.
+
+The grid has M1 and M2 rails, M5, M6 and M7 straps at a pitch that leaves
+signal tracks, and an M8 and M9 mesh. Bumps sit on a 50 um grid over the
+block, VDD and VSS alternating, and each bump is modelled as source points on
+the M9 straps under its pad. The drop limit is 3% per rail at 1.25 times
+full-load power, which is 2.4% at full-load power, with 3.0 mW for each
+enabled 64x256 macro and 1.5 mW for each enabled 256x64 macro added.
+
+Power is judged at the typical corner. Flops and clock cells stay off SLVT,
+since an SLVT flop leaks far more than an RVT one, and SLVT is held to at most
+25% of cells.

@@ -289,8 +289,8 @@ number. A frame whose bytes cross a 4 KB boundary is written as two bursts, the
 first up to the boundary, both with the same AWID. Each chain's bursts are
 issued in the order of its sequence numbers. Since AXI4 keeps writes of one ID
 in order, each chain's writes are applied in sequence order, and responses of
-one ID return in order. W beats of a burst are sent only after its AW has been
-accepted.
+one ID return in order. W beats of a burst are offered no earlier than its AW,
+and never wait for AWREADY.
 
 The frame is forwarded cut-through: a beat can leave on ``fwd_`` before the
 frame's later beats have arrived.
@@ -460,8 +460,9 @@ Core reset (``rst_n`` alone):
   cycle the core enters reset. A forwarded frame cut off by the reset is ended
   by the successor's start-of-frame rule.
 - The AXI4 write master is not cut. A drain finishes it: an AW already offered
-  is held unchanged until accepted, every W beat still owed to an accepted AW
-  goes out with WSTRB zero and data zero, AWs not yet offered are dropped, and
+  is held unchanged until accepted, every W beat still owed to an offered or
+  accepted AW goes out with WSTRB zero and data zero, AWs not yet offered are
+  dropped, and
   ``axi_bready`` stays high until every outstanding response is in.
 - The core stays in reset until ``rst_n`` is high and the drain is done. All
   records, chain contexts, counters and registers on ``clk`` return to their

@@ -1,0 +1,332 @@
+// Placement buffer and AXI4 write master for the local copy of each frame.
+module crf_pbuf (
+  input  logic         clk,
+  input  logic         reset,
+  input  logic         full_reset,
+  input  logic         scan_en,
+
+  // BEAT STREAM
+  input  logic         beat_valid,
+  input  logic [511:0] beat_data,
+  input  logic         beat_header,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic         beat_last,      // bursts are framed by the commands
+  input  logic         beat_poison,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         beat_pad,
+  output logic [7:0]   pbuf_free,
+
+  // WRITE COMMANDS
+  input  logic         cmd_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [47:0]  cmd_addr,       // 64-byte aligned
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [6:0]   cmd_beats,
+  input  logic [7:0]   cmd_chain,
+  output logic [3:0]   cmd_free,
+
+  // AXI4 WRITE MASTER
+  output logic [7:0]   axi_awid,
+  output logic [47:0]  axi_awaddr,
+  output logic [7:0]   axi_awlen,
+  output logic         axi_awvalid,
+  input  logic         axi_awready,
+  output logic [511:0] axi_wdata,
+  output logic [63:0]  axi_wstrb,
+  output logic         axi_wlast,
+  output logic         axi_wvalid,
+  input  logic         axi_wready,
+  input  logic [7:0]   axi_bid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]   axi_bresp,      // bit 1 marks SLVERR and DECERR
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         axi_bvalid,
+  output logic         axi_bready,
+
+  // RESPONSES AND DRAIN
+  output logic         resp_valid,
+  output logic [7:0]   resp_chain,
+  output logic         resp_error,
+  output logic         drain_busy
+);
+
+  // UNGATED FLOPS
+  // The phase runs on the free clock so that both buffers stay in step through gated idle periods.
+  logic read_slot;
+  logic reset_held;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_slot <= 1'b0;
+    end else begin
+      read_slot <= !read_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    reset_held <= reset || full_reset;
+  end
+
+  // CLOCK GATE
+  logic buffer_busy;
+  logic queue_busy;
+  logic issue_busy;
+  logic gated_clk;
+
+  crf_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (buffer_busy || queue_busy || issue_busy || beat_valid || cmd_valid || axi_bvalid || reset_held),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // LINE BUFFER
+  logic         head_valid;
+  logic [511:0] head_data;
+  logic         head_pad;
+  logic         head_take;
+
+  crf_line_buffer #(
+    .SIDE_WIDTH (1)
+  ) u_line_buffer (
+    .clk       (gated_clk),
+    .reset     (reset),
+    .read_slot (read_slot),
+    .in_valid  (beat_valid && !beat_header),
+    .in_data   (beat_data),
+    .in_side   (beat_pad),
+    .free      (pbuf_free),
+    .out_valid (head_valid),
+    .out_data  (head_data),
+    .out_side  (head_pad),
+    .out_take  (head_take),
+    .busy      (buffer_busy)
+  );
+
+  // COMMAND QUEUE
+  logic [41:0] queue_line [8];    // address in 64-byte lines
+  logic [6:0]  queue_beats [8];
+  logic [7:0]  queue_chain [8];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic        queue_pop;
+  logic        second_pending;    // head's first burst is out, the part past 4 KB remains
+
+  always_ff @(posedge gated_clk) begin
+    if (cmd_valid) begin
+      queue_line[queue_tail] <= cmd_addr[47:6];
+      queue_beats[queue_tail] <= cmd_beats;
+      queue_chain[queue_tail] <= cmd_chain;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      queue_head <= '0;
+      queue_tail <= '0;
+      cmd_free <= 4'd8;
+    end else begin
+      if (cmd_valid) begin
+        queue_tail <= queue_tail + 3'd1;
+      end
+      if (queue_pop) begin
+        queue_head <= queue_head + 3'd1;
+      end
+      if (cmd_valid && !queue_pop) begin
+        cmd_free <= cmd_free - 4'd1;
+      end else if (!cmd_valid && queue_pop) begin
+        cmd_free <= cmd_free + 4'd1;
+      end
+    end
+  end
+
+  assign queue_busy = cmd_free != 4'd8;
+
+  // 4 KB SPLIT
+  logic [41:0] head_line;
+  logic [6:0]  head_beats;
+  logic [6:0]  to_boundary;
+  logic        head_split;
+  logic [47:0] burst_addr;
+  logic [6:0]  burst_beats;
+
+  assign head_line = queue_line[queue_head];
+  assign head_beats = queue_beats[queue_head];
+  assign to_boundary = 7'd64 - {1'b0, head_line[5:0]};
+  assign head_split = head_beats > to_boundary;
+  assign burst_addr = second_pending ? {head_line[41:6] + 36'd1, 12'd0} : {head_line, 6'd0};
+  assign burst_beats = second_pending ? head_beats - to_boundary : (head_split ? to_boundary : head_beats);
+
+  // AW CHANNEL
+  // Issue state below is cleared only by the full reset, so a core reset cannot cut a transfer.
+  logic [3:0] burst_count;    // offered bursts with W beats still to load
+  logic       aw_load;
+  logic       aw_accept;
+
+  assign aw_load = (!axi_awvalid || axi_awready) && queue_busy && !reset && burst_count < 4'd8;
+  assign aw_accept = axi_awvalid && axi_awready;
+  assign queue_pop = aw_load && (second_pending || !head_split);
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      second_pending <= 1'b0;
+    end else if (aw_load) begin
+      second_pending <= !second_pending && head_split;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (full_reset) begin
+      axi_awvalid <= 1'b0;
+    end else if (aw_load) begin
+      axi_awvalid <= 1'b1;
+    end else if (axi_awready) begin
+      axi_awvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (aw_load) begin
+      axi_awid <= queue_chain[queue_head];
+      axi_awaddr <= burst_addr;
+      axi_awlen <= {1'b0, burst_beats - 7'd1};
+    end
+  end
+
+  // OFFERED BURSTS
+  // A burst joins this list when its AW is offered, so W beats never wait for AWREADY,
+  // which a slave may hold until it sees WVALID.
+  logic [5:0] burst_last [8];    // AWLEN of each offered burst
+  logic [2:0] burst_head;
+  logic [2:0] burst_tail;
+  logic [5:0] w_count;           // beats of the head burst already loaded
+  logic       w_load;
+  logic       w_final;
+  logic       burst_done;
+
+  assign w_final = w_count == burst_last[burst_head];
+
+  always_ff @(posedge gated_clk) begin
+    if (aw_load) begin
+      burst_last[burst_tail] <= burst_beats[5:0] - 6'd1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (full_reset) begin
+      burst_head <= '0;
+      burst_tail <= '0;
+      burst_count <= '0;
+      w_count <= '0;
+    end else begin
+      if (aw_load) begin
+        burst_tail <= burst_tail + 3'd1;
+      end
+      if (burst_done) begin
+        burst_head <= burst_head + 3'd1;
+      end
+      // AWREADY and WREADY arrive late, so they only choose between counts formed from registers.
+      if (aw_load && !burst_done) begin
+        burst_count <= burst_count + 4'd1;
+      end else if (!aw_load && burst_done) begin
+        burst_count <= burst_count - 4'd1;
+      end
+      if (w_load) begin
+        w_count <= w_final ? 6'd0 : w_count + 6'd1;
+      end
+    end
+  end
+
+  // W CHANNEL
+  // In a core reset the buffer is gone, and every beat still owed goes out as zero data with no strobes.
+  logic w_strobe;
+  logic w_able;
+
+  assign w_able = burst_count != 4'd0 && (head_valid || reset);
+  assign w_load = (!axi_wvalid || axi_wready) && w_able;
+  assign burst_done = w_load && w_final;
+  assign head_take = w_load && !reset;
+
+  always_ff @(posedge gated_clk) begin
+    if (full_reset) begin
+      axi_wvalid <= 1'b0;
+      axi_wlast <= 1'b0;
+      w_strobe <= 1'b0;
+    end else if (w_load) begin
+      axi_wvalid <= 1'b1;
+      axi_wlast <= w_final;
+      w_strobe <= !reset && !head_pad;
+    end else if (axi_wready) begin
+      axi_wvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (w_load) begin
+      axi_wdata <= reset ? '0 : head_data;
+    end
+  end
+
+  assign axi_wstrb = {64{w_strobe}};
+
+  // B CHANNEL
+  logic       b_taken;
+  logic [9:0] outstanding;    // bursts accepted whose response is not in
+  logic       response_counted;
+
+  assign response_counted = b_taken && outstanding != 10'd0;
+
+  always_ff @(posedge gated_clk) begin
+    if (full_reset) begin
+      axi_bready <= 1'b0;
+      b_taken <= 1'b0;
+      resp_valid <= 1'b0;
+    end else begin
+      axi_bready <= 1'b1;
+      b_taken <= axi_bvalid && axi_bready;
+      resp_valid <= axi_bvalid && axi_bready && !reset;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (axi_bvalid && axi_bready) begin
+      resp_chain <= axi_bid;
+      resp_error <= axi_bresp[1];
+    end
+  end
+
+  // A response with no burst outstanding is left to the records to count, so the count stops at zero.
+  always_ff @(posedge gated_clk) begin
+    if (full_reset) begin
+      outstanding <= '0;
+    end else if (aw_accept && !response_counted) begin
+      outstanding <= outstanding + 10'd1;
+    end else if (!aw_accept && response_counted) begin
+      outstanding <= outstanding - 10'd1;
+    end
+  end
+
+  // DRAIN
+  logic issue_work;
+
+  assign issue_work = axi_awvalid || axi_wvalid || burst_count != 4'd0 || outstanding != 10'd0;
+  assign issue_busy = axi_awvalid || axi_wvalid || b_taken || resp_valid;
+
+  always_ff @(posedge gated_clk) begin
+    if (full_reset) begin
+      drain_busy <= 1'b0;
+    end else begin
+      drain_busy <= reset && issue_work;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge gated_clk) begin
+    if (!full_reset) begin
+      assert (!(aw_load && burst_count == 4'd8));
+      assert (!head_take || head_valid);
+      assert (!(cmd_valid && cmd_free == 4'd0 && !reset));
+    end
+  end
+
+endmodule

@@ -1,0 +1,155 @@
+// Register responder on clk, global registers and the register bus.
+module crf_regs #(
+    parameter int CHAIN_COUNT = 16
+) (
+    input  logic        clk,
+    input  logic        full_reset,
+    input  logic        core_reset,
+    input  logic [7:0]  epoch,
+    input  logic [8:0]  free_count,
+
+    // HANDSHAKE
+    input  logic        apb_request,
+    input  logic        held_write,
+    input  logic [11:2] held_addr,
+    input  logic [31:0] held_wdata,
+    input  logic [3:0]  held_wstrb,
+    output logic        core_ack,
+    output logic [31:0] response_rdata,
+    output logic        response_error,
+
+    // REGISTER BUS
+    output logic        reg_valid,
+    output logic        reg_write,
+    output logic [11:0] reg_addr,
+    output logic [31:0] reg_wdata,
+    output logic [3:0]  reg_wstrb,
+    input  logic [31:0] order_rdata,
+    input  logic [31:0] records_rdata,
+    input  logic [31:0] ackpath_rdata
+);
+
+    localparam logic [31:0] BLOCK_ID = 32'h43524601;
+
+    localparam logic [11:0] CHAIN_BASE  = 12'h100;
+    localparam logic [11:0] CHAIN_END   = 12'h100 + 12'(32 * CHAIN_COUNT);
+    localparam logic [11:0] QUOTA_BASE  = 12'h600;
+    localparam logic [11:0] QUOTA_END   = 12'h600 + 12'(4 * CHAIN_COUNT);
+
+    logic        request_seen;  // apb_request on clk
+    logic        decode_step;   // held request copied, address decoded
+    logic        bus_step;      // cycle t of an access
+    logic        read_step;     // cycle t + 1
+    logic        rejected;
+    logic        busy;
+    logic        capture;
+    logic        in_map;
+    logic [11:2] word_addr;
+    logic [31:0] own_rdata;
+
+    // REQUEST SYNCHRONISER
+    crf_sync #(.WIDTH(1)) u_request_sync (
+        .clk   (clk),
+        .reset (full_reset),
+        .d     (apb_request),
+        .q     (request_seen)
+    );
+
+    assign busy    = decode_step | bus_step | read_step | core_ack;
+    assign capture = request_seen & ~busy;
+
+    // REQUEST CAPTURE
+    // The held request is stable while request_seen is high and core_ack low.
+    // It is copied once, under the synchronised enable alone, and everything
+    // after this point works on clk registers.
+    always_ff @(posedge clk) begin
+        if (capture) begin
+            reg_write <= held_write;
+            word_addr <= held_addr;
+            reg_wdata <= held_wdata;
+            reg_wstrb <= held_wstrb;
+        end
+    end
+
+    assign reg_addr = {word_addr, 2'b00};
+
+    // ADDRESS MAP
+    always_comb begin
+        in_map = 1'b0;
+        if (reg_addr < 12'h020) begin
+            in_map = 1'b1;
+        end
+        if (reg_addr >= CHAIN_BASE && reg_addr < CHAIN_END) begin
+            in_map = 1'b1;
+        end
+        if (reg_addr >= QUOTA_BASE && reg_addr < QUOTA_END) begin
+            in_map = 1'b1;
+        end
+    end
+
+    // ACCESS STEPS
+    always_ff @(posedge clk) begin
+        if (full_reset) begin
+            decode_step <= 1'b0;
+            reg_valid   <= 1'b0;
+            bus_step    <= 1'b0;
+            read_step   <= 1'b0;
+        end else begin
+            decode_step <= capture;
+            reg_valid   <= decode_step & in_map & ~core_reset;
+            bus_step    <= decode_step;
+            read_step   <= bus_step;
+        end
+    end
+
+    // An access that meets the core reset in any of its cycles ends in error.
+    always_ff @(posedge clk) begin
+        if (decode_step) begin
+            rejected <= ~in_map | core_reset;
+        end else if (bus_step) begin
+            rejected <= rejected | core_reset;
+        end
+    end
+
+    // OWN REGISTERS
+    always_comb begin
+        case (reg_addr)
+            12'h000: own_rdata = BLOCK_ID;
+            12'h004: own_rdata = {15'd0, free_count, epoch};
+            12'h00C: own_rdata = 32'(CHAIN_COUNT);
+            default: own_rdata = 32'd0;
+        endcase
+    end
+
+    // RESPONSE
+    // Own registers are sampled in cycle t like the units' registers, and the
+    // units' read data is merged in at t + 1.
+    always_ff @(posedge clk) begin
+        if (bus_step) begin
+            response_rdata <= reg_write ? 32'd0 : own_rdata;
+        end else if (read_step) begin
+            if (rejected || core_reset || reg_write) begin
+                response_rdata <= 32'd0;
+            end else begin
+                response_rdata <= response_rdata | order_rdata | records_rdata | ackpath_rdata;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_step) begin
+            response_error <= rejected | core_reset;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (full_reset) begin
+            core_ack <= 1'b0;
+        end else if (read_step) begin
+            core_ack <= 1'b1;
+        end else if (!request_seen) begin
+            core_ack <= 1'b0;
+        end
+    end
+
+endmodule

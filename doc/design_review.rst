@@ -217,3 +217,157 @@ interface specification.
        is accepted.
      - ``core_reset`` (``rst_n`` in each cycle of a burst; assertion that
        AWVALID and WVALID never fall before their handshake)
+
+Review of the changed plan
+--------------------------
+
+The changed plan (the design plan and the interface specification after S1 to
+S4) was read again with only the statement of work beside it, working cases by
+hand. Nothing was simulated or timed in that reading. Rows whose fix is marked
+"already in the design" were found to be handled by the units as written, and
+the documents now say how.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - C1
+     - A line read at E7 puts beat a in the egress and beat b in the
+       read-slice register. ``fwd_tready`` falls for one cycle after the next
+       read is chosen, so a one-register egress loses a beat, and reading only
+       into an empty egress halves throughput. The W side has the same shape.
+     - serious
+     - Already in the design: a three-entry queue behind each output register,
+       with reads counted against its room. Now stated in the plan.
+     - ``stalls``; buffer unit bench (random ready at every phase)
+   * - C2
+     - Two records ready together; ``ack_out_tready`` low for one cycle when
+       the second tag is on ``rd_out``. A single ack-out register loses it or
+       misses the 6-cycle bound.
+     - serious
+     - Already in the design: reads start only with room promised, and the
+       ack-out queue holds three entries. Now stated in the plan.
+     - ``responses``; record unit bench (stalled ``ack_out``)
+   * - C3
+     - Shares of 255 and 1, so every frame of the second chain reuses one
+       record. After 256 frames its generation repeats, and a duplicate of the
+       first acknowledgment is taken for frame 257.
+     - serious
+     - Claim corrected in the specification. No change to the design: an
+       exact check needs each record's sequence in flops (about 2,000 flops
+       and 4,000 cells on an already large record manager). The successor
+       must send each acknowledgment once; listed as a known weakness.
+     - ``errors`` (stale and duplicate acknowledgments, generation 255)
+   * - C4
+     - WVALID high with WREADY low when the core enters reset. "Every owed beat
+       goes out zero" would change the offered beat before its handshake.
+     - serious
+     - Already in the design: an offered beat is held; only beats not yet
+       offered go out zero. Wording corrected.
+     - ``core_reset`` (W stable until its handshake)
+   * - C5
+     - A 40 ns APB reset with a 4-cycle core reset inside it acts as a full
+       reset, clears the drain while the fabric runs, and hangs W.
+     - minor
+     - Rule added: the resets overlap only for a full reset.
+     - integration notes
+   * - C6
+     - A full reset returns the epoch and generations to 0, so a delayed
+       acknowledgment from before it can match.
+     - minor
+     - Rule added: neighbours reset with the block or idle.
+     - integration notes
+   * - C7
+     - The epoch after the power-up reset could read 0 or 1.
+     - minor
+     - Stated: leaving a full reset does not advance the epoch.
+     - ``apb`` (reset values)
+   * - C8
+     - 32 records of each of two chains made ready at two a cycle retire one
+       a cycle, so the last relays in about 37 cycles; the bound had no
+       conditions.
+     - minor
+     - Conditions stated: 5 alone, 6 for the second of two, one more for each
+       record ahead.
+     - ``workload``, ``responses``
+   * - C9
+     - Order of two records ready together in different groups was
+       ambiguous.
+     - minor
+     - Stated as free.
+     - ``responses`` (scoreboard accepts either order)
+   * - C10
+     - A record freed and taken again while its first allocation write is
+       still queued leaves two queue entries for one index.
+     - minor
+     - Already in the design: the youngest entry wins. Now in the plan.
+     - record unit bench (bypassed reads)
+   * - C11
+     - Two headers two cycles apart both see one free local write entry.
+     - minor
+     - Already in the design: headers in flight are counted. Depth (8) now in
+       the plan.
+     - ``lengths`` (1-beat frames at line rate), ``stalls``
+   * - C12
+     - 256 records cover only 483 ns of one-beat frames at line rate.
+     - minor
+     - Round-trip limits stated in the specification.
+     - none; a property of the record count
+   * - C13
+     - An enabled chain with a share of 0 holds every chain's traffic.
+     - minor
+     - Programming order stated: share before enable.
+     - ``apb``
+   * - C14
+     - "Every input into a register first" cannot hold for ready inputs.
+     - minor
+     - Exception stated; ready inputs drive only output-register enables.
+     - timing at SS on the ready paths
+   * - C15
+     - About 455 um from the clock pin to the far sinks needs eight or nine
+       stages at SS, 440 to 550 ps against the 350 ps cap.
+     - minor (serious if unmet)
+     - Open until the first clock tree. Trunk on M6 and M7 with large
+       buffers.
+     - clock tree report at every corner
+   * - C16
+     - Typical-only SRAM views; hold into the macros at FF needs thousands of
+       hold buffers, outside the cell estimate.
+     - minor
+     - Stated in the plan; SRAM figures marked as estimates.
+     - FF hold after placement and after the tree
+   * - C17
+     - The first cycles after each reset were not exact, and an APB access in
+       the first cycle after release met the synchroniser.
+     - minor
+     - Windows stated; an early APB access waits with PREADY low.
+     - ``apb``, ``core_reset``
+   * - C18
+     - A truncated header with length 0xFF could hold rx for 255 pad beats.
+     - minor
+     - Stated: only accepted frames (length 1 to 64) get pad beats.
+     - ``errors``
+   * - C19
+     - A write response before its AW is accepted was a stray by the
+       specification but the head's response by the plan.
+     - minor
+     - Stray now means a response for a chain with no record owed one; a
+       response before its AW is a fabric fault.
+     - ``responses``
+   * - C20
+     - Whether a tail chain forwards was not stated.
+     - minor
+     - Stated: a tail chain does not forward.
+     - ``errors`` (tail chains)
+
+The reading also listed outcomes that the specification left open: an
+acknowledgment on the edge of a fourth tick or for a timed-out or errored
+record, a stop meeting an acceptance, repeated stops, a write of 0 to
+``active``, tick phase, APB accesses around either reset, and a write
+response on the edge of a core reset. Each now has a row in the table of
+outcomes where requests meet.

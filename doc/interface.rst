@@ -16,8 +16,12 @@ Ports
 -----
 
 All stream and AXI4 ports are on ``clk``. Every output is driven from a
-register, and every input goes into a register before any logic of width, so
-the port budgets of the timing constraints hold at each port.
+register, and every data and valid input goes into a register before any
+logic, so the port budgets of the timing constraints hold at each port. The
+ready inputs (``fwd_tready``, ``ack_out_tready``, ``cpl_tready``,
+``axi_awready`` and ``axi_wready``) are the exception: each selects the next
+value of its channel's output registers, so it drives a buffer tree to their
+enables within its budget.
 
 .. list-table::
    :header-rows: 1
@@ -271,8 +275,9 @@ A header is accepted when all of these hold:
   is at most 2\ :sup:`48`.
 
 An accepted header advances the chain's expected sequence by one and
-increments its accepted counter. The frame gets a write record. Its payload is
-written locally and the whole frame is forwarded.
+increments its accepted counter. The frame gets a write record, and its
+payload is written locally. The whole frame is forwarded unless the chain is a
+tail, whose frames end at this node.
 
 Any other header discards its frame: no record, no local write, no forward.
 The discarded counter of its chain is incremented, or the global
@@ -326,8 +331,9 @@ so the next header of the chain is discarded even when it follows back to back.
 The record retires after its local write with status digest error, and no
 acknowledgment goes upstream. The chain's digest-error counter is incremented.
 
-A frame always leaves at the header's length, on both the forward and the local
-write side:
+A frame of an accepted header always leaves at the header's length, on both
+the forward and the local write side. A rejected header's frame is dropped
+without pad beats.
 
 - early ``tlast`` or truncation: the unit holds ``rx_tready`` low and adds pad
   beats (all data zero) up to the header's length. Pad beats go to the local
@@ -352,7 +358,8 @@ A record that has all its responses ages on a global tick, whose period in
 ``clk`` cycles is set in ``TICK_PERIOD`` (0 turns ticks off). After four ticks
 without its acknowledgment it retires with status timeout and no acknowledgment,
 and the chain stops. Its age counts ticks seen after its last response, so
-it retires on the fourth tick after that response.
+it retires on the fourth tick after that response. The tick counter starts
+from zero at the core reset and at every write of ``TICK_PERIOD``.
 
 A stopped chain discards every header. Software restarts it by writing the
 expected sequence and then setting ``active`` in the chain's control register.
@@ -367,11 +374,18 @@ unit's. Any other acknowledgment (a stale one, a duplicate, one for a tail or
 corrupt frame, or one from before a core reset) is dropped and counted in
 ``STALE_ACKS``.
 
-A record's generation advances when it is freed. Records are allocated round
-robin, so one index's generation repeats only after 65,536 allocations.
+A record's generation advances when it is freed, so a record's generation
+repeats only after 256 reuses of that record. Records are allocated round robin
+from the last allocation, which makes that 65,536 allocations while every
+record is in use in turn. With few records free, as when one chain's share is
+full, one index can be reused every few frames. The generation check then
+drops an acknowledgment older than the record's last reuse, but not one exactly
+256 reuses old. The successor must therefore send each acknowledgment once,
+and the epoch covers acknowledgments from before a core reset.
 
-A write response with an ID that has no outstanding burst is dropped and
-counted in ``STRAY_RESPONSES``.
+A write response for a chain that has no record owed a response is dropped
+and counted in ``STRAY_RESPONSES``. A response that comes before its AW is
+accepted is a fabric fault and is taken as the chain's next.
 
 Record shares
 -------------
@@ -379,7 +393,9 @@ Record shares
 Each chain has a share of the 256 records, set in its ``QUOTA`` register
 (reset value 0). A header of a chain that already holds its share waits, with
 ``rx_tready`` low, until one of the chain's records is freed. Software keeps
-the shares within 256 in total.
+the shares within 256 in total, and writes a chain's share before it enables
+the chain, because a header waiting for a share of 0 holds every chain's
+traffic behind it.
 
 Two nodes that replicate to each other can otherwise block each other's
 records: when every record of both waits for an acknowledgment from the other,
@@ -425,6 +441,27 @@ Where requests meet
      - returns the old value
    * - buffer macro write and read in one cycle
      - cannot happen: even cycles write, odd cycles read
+   * - acknowledgment on the edge of a record's fourth tick
+     - the record times out; the acknowledgment is counted as stale
+   * - acknowledgment for a record that has timed out or been picked for
+       retirement
+     - dropped and counted as stale
+   * - acknowledgment for a record with a write error that still owes a
+       response
+     - taken; the record retires with status write error and no
+       acknowledgment upstream
+   * - chain stop (error or timeout) and an acceptance of the same chain in
+       one cycle
+     - the order is free; a header still waiting for its share is judged
+       again against the live state, so it is discarded once the stop lands
+   * - two stops of one chain, or a stop of a stopped chain
+     - the chain stays stopped; the stop cause shows the latest stop
+   * - write of 0 to ``active``
+     - the chain stops with stop cause 0
+   * - write response on the edge at which the core enters reset
+     - counted by the drain, never by a record
+   * - APB access one cycle before a core reset
+     - the order is free: it completes normally or with PSLVERR
 
 Resets
 ------
@@ -459,10 +496,10 @@ Core reset (``rst_n`` alone):
   ``ack_out_tvalid``, ``cpl_tvalid``). A stream transfer is never taken in the
   cycle the core enters reset. A forwarded frame cut off by the reset is ended
   by the successor's start-of-frame rule.
-- The AXI4 write master is not cut. A drain finishes it: an AW already offered
-  is held unchanged until accepted, every W beat still owed to an offered or
-  accepted AW goes out with WSTRB zero and data zero, AWs not yet offered are
-  dropped, and
+- The AXI4 write master is not cut. A drain finishes it: an AW or W beat
+  already offered is held unchanged until accepted, every W beat not yet
+  offered of an offered or accepted AW goes out with WSTRB zero and data zero,
+  AWs not yet offered are dropped, and
   ``axi_bready`` stays high until every outstanding response is in.
 - The core stays in reset until ``rst_n`` is high and the drain is done. All
   records, chain contexts, counters and registers on ``clk`` return to their
@@ -479,13 +516,18 @@ held address and data, and the APB slave starts no new request until the core
 has dropped its acknowledgment.
 
 Full reset (both): everything starts from its reset state, the drain and the
-epoch (0) included. An AXI4 transfer in progress is cut, so the host fabric
-must be reset with the block.
+epoch (0) included. Leaving a full reset does not advance the epoch, so
+``STATUS`` reads 0x00010000 after it. An AXI4 transfer in progress is cut, so
+the host fabric must be reset with the block. The epoch and the generations
+start again from 0, so the chain's neighbours must be reset too, or be idle
+with no acknowledgment in flight. The two resets may overlap only for a full
+reset: any overlap longer than three ``clk`` cycles can act as one.
 
-An access is accepted from the first cycle after each reset ends: a stream
-beat in the first ``clk`` cycle after ``rst_n`` is released, counting the
-synchroniser, and an APB access in the first ``apb_clk`` cycle after
-``apb_rst_n`` is released.
+An access is accepted from the first cycle after each reset ends. The stream
+readies rise within six ``clk`` edges of ``rst_n`` rising when no drain is
+pending, and a beat offered earlier waits. An APB access started in any cycle
+after ``apb_rst_n`` rises waits with ``apb_pready`` low until the slave's
+synchroniser has released it, and then completes.
 
 Registers
 ---------
@@ -601,7 +643,11 @@ Latency and throughput
 ----------------------
 
 Throughput is one beat a cycle in and out. A 4 KB write is 65 beats and takes
-65 cycles, and frames of any length follow each other without a gap cycle.
+65 cycles, and frames of any length follow each other without a gap cycle,
+while records are free. Records cover the acknowledgment round trip: at line
+rate 256 records last 512 cycles (483 ns) of one-beat frames and 16,640
+cycles (15.7 us) of 4 KB frames, and a chain's share covers its own part of
+that.
 
 Forward latency is counted from the ``rx_`` handshake edge of a beat (E0) to
 the ``fwd_`` handshake edge of the same beat with ``fwd_tready`` high. It is
@@ -654,8 +700,13 @@ bound. The line is written again when its second beat comes.
 
 Ack relay latency is counted from the edge at which the later of the record's
 last write response and the successor's acknowledgment is taken at the port,
-to the edge at which ``ack_out_tvalid`` is first high. It is at most 6 cycles
-with ``ack_out_tready`` high.
+to the edge at which ``ack_out_tvalid`` is first high. With ``ack_out_tready``
+and ``cpl_tready`` high it is 5 cycles for a record that becomes ready alone
+and at most 6 for the second of two that become ready in one cycle, which is
+the most that a response and an acknowledgment can make ready together. Each
+further record that is ready ahead of it in the picker adds one cycle, as when
+a timeout tick readies several records at once. The order among records that
+are ready together is free.
 
 .. list-table:: Ack relay, event taken at E0
    :header-rows: 1

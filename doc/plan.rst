@@ -119,7 +119,15 @@ last beat and the next frame's header.
 - A read moves the line's unread beats on. The second beat's slice is
   registered at the read, because ``rd_out`` is undefined in the following
   write slot.
-- A line is read only when the egress has room for the beats it brings.
+- A line is read only when the egress has room for the beats it brings,
+  counting reads still in flight. The read choice is made a cycle before
+  ``fwd_tready`` for that cycle is known, so the forwarding egress holds three
+  entries behind its output register: a read can bring two beats while the
+  output register waits on a stalled successor. The placement buffer has the
+  same queue ahead of its W register.
+- The placement buffer keeps an eight-entry local write queue. The front end
+  counts headers in stages 1 to 3 against its free entries, so it never
+  overflows.
 
 Record manager
 --------------
@@ -147,9 +155,15 @@ return tag.
   Allocation writes go through a four-entry queue that writes in cycles with
   no retirement read, is forced when full, and is bypassed by a read of a
   queued index.
-- The ack-out register and a four-entry completion queue take the retired
-  record. The record is freed when its completion enters the queue, and its
+- A read is started only while the ack path has room for its result, since
+  the macro data is valid for one cycle. The ack-out queue holds three entries
+  (the port register and two behind it) and the completion queue four, so one
+  record a cycle flows with both ports ready and a one-cycle stall loses
+  nothing. The record is freed when its completion enters the queue, and its
   generation advances.
+- When the allocation write queue holds two entries for one index (a record
+  freed and taken again before its first write reached the macro), the bypass
+  takes the youngest.
 
 Register bus
 ------------
@@ -340,7 +354,13 @@ cells and 13,853 um\ :sup:`2` of macros gives a core of about 310 x 155 um.
 Clock tree and power grid
 -------------------------
 
-The clock enters within 10 um of the northwest corner. A buffered trunk on M6
+The clock enters within 10 um of the northwest corner. The insertion cap is
+met at the slow corner, where it is largest: about 455 um from the pin to the
+farthest sinks at SS needs eight or nine stages of buffers and gates, so the
+trunk uses large buffers on M6 and M7 with little wire delay, and the first
+clock tree run decides whether the cap holds.
+
+ A buffered trunk on M6
 and M7 with a double-width rule runs east along the north corridor and south
 at each block to the unit-level gates. Insertion is at most 350 ps from
 ``clk`` and skew at most 80 ps over all ``clk`` sinks, SRAM clock pins
@@ -355,6 +375,11 @@ block, VDD and VSS alternating, and each bump is modelled as source points on
 the M9 straps under its pad. The drop limit is 3% per rail at 1.25 times
 full-load power, which is 2.4% at full-load power, with 3.0 mW for each
 enabled 64x256 macro and 1.5 mW for each enabled 256x64 macro added.
+
+The SRAM views are typical only. Their timing at the slow and fast corners
+takes a 10% derate, and figures that rest on them are estimates. The fast
+corner's hold on the macro inputs is expected to need a few thousand hold
+buffers in the channels, beyond the 50,000-cell estimate.
 
 Power is judged at the typical corner. Flops and clock cells stay off SLVT,
 since an SLVT flop leaks far more than an RVT one, and SLVT is held to at most

@@ -77,7 +77,14 @@ module crf_apb (
     // COMPLETION
     always_ff @(posedge gated_clk) begin
         if (finish) begin
-            apb_prdata  <= response_rdata;
+            apb_prdata <= response_rdata;
+        end
+    end
+
+    always_ff @(posedge gated_clk) begin
+        if (apb_reset) begin
+            apb_pslverr <= 1'b0;
+        end else if (finish) begin
             apb_pslverr <= response_error;
         end
     end

@@ -13,6 +13,7 @@ module crf_fbuf (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         beat_pad,       // pad beats arrive with zero data
   /* verilator lint_on UNUSEDSIGNAL */
+  input  logic         beat_forward,   // low for a tail chain's frames
   output logic [7:0]   fbuf_free,
 
   // FORWARD STREAM
@@ -64,7 +65,7 @@ module crf_fbuf (
     .clk       (gated_clk),
     .reset     (reset),
     .read_slot (read_slot),
-    .in_valid  (beat_valid),
+    .in_valid  (beat_valid && beat_forward),
     .in_data   (beat_data),
     .in_side   ({beat_header, beat_poison, beat_last}),
     .free      (fbuf_free),

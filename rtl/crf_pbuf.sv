@@ -239,7 +239,6 @@ module crf_pbuf (
 
   // W CHANNEL
   // In a core reset the buffer is gone, and every beat still owed goes out as zero data with no strobes.
-  logic w_strobe;
   logic w_able;
 
   assign w_able = burst_count != 4'd0 && (head_valid || reset);
@@ -251,11 +250,12 @@ module crf_pbuf (
     if (full_reset) begin
       axi_wvalid <= 1'b0;
       axi_wlast <= 1'b0;
-      w_strobe <= 1'b0;
+      axi_wstrb <= '0;
     end else if (w_load) begin
       axi_wvalid <= 1'b1;
       axi_wlast <= w_final;
-      w_strobe <= !reset && !head_pad;
+      // One flop a strobe bit, so each port has its own driver.
+      axi_wstrb <= {64{!reset && !head_pad}};
     end else if (axi_wready) begin
       axi_wvalid <= 1'b0;
     end
@@ -267,7 +267,6 @@ module crf_pbuf (
     end
   end
 
-  assign axi_wstrb = {64{w_strobe}};
 
   // B CHANNEL
   logic       b_taken;

@@ -96,6 +96,7 @@ module buffers_tb;
     .beat_last   (beat_last),
     .beat_poison (beat_poison),
     .beat_pad    (beat_pad),
+    .beat_forward (1'b1),
     .fbuf_free   (fbuf_free),
     .fwd_valid   (fwd_valid),
     .fwd_tdata   (fwd_tdata),

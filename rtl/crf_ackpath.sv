@@ -47,19 +47,20 @@ module crf_ackpath (
 
     // ACKNOWLEDGMENT IN
     // The port registers run on the ungated clock, so an arriving
-    // acknowledgment never waits for the unit gate.
+    // acknowledgment never waits for the unit gate. Ready is always high here
+    // and the top gates it with the port enable, which rises with rx_tready.
+    assign ack_in_tready = 1'b1;
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            ack_in_tready <= 1'b0;
             ackin_valid <= 1'b0;
         end else begin
-            ack_in_tready <= 1'b1;
-            ackin_valid <= ack_in_tvalid && ack_in_tready;
+            ackin_valid <= ack_in_tvalid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (ack_in_tvalid && ack_in_tready) begin
+        if (ack_in_tvalid) begin
             ackin_tag <= ack_in_tdata;
         end
     end

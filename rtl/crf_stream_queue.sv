@@ -23,6 +23,7 @@ module crf_stream_queue #(
     logic [POINTER_BITS-1:0] spare_read;
     logic [POINTER_BITS-1:0] spare_write;
     logic [WIDTH-1:0] spare_data [SPARE];
+    logic [WIDTH-1:0] spare_head;
 
     assign head_open = !valid || ready;
     assign spare_take = head_open && spare_count != 3'd0;
@@ -38,9 +39,20 @@ module crf_stream_queue #(
         end
     end
 
+    // The read is written as a select over the entries that exist, because a
+    // pointer of two bits could name a fourth entry that is not there.
+    always_comb begin
+        spare_head = '0;
+        for (int i = 0; i < SPARE; i++) begin
+            if (spare_read == POINTER_BITS'(i)) begin
+                spare_head = spare_data[i];
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         if (spare_take) begin
-            data <= spare_data[spare_read];
+            data <= spare_head;
         end else if (head_open && push) begin
             data <= push_data;
         end

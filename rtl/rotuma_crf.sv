@@ -1,6 +1,6 @@
 // Chain-replication forwarding unit of one 400G port.
 module rotuma_crf #(
-    parameter int CHAIN_COUNT = 16
+    parameter int CHAIN_COUNT = 8
 ) (
     input  logic         clk,
     input  logic         rst_n,

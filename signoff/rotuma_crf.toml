@@ -1,6 +1,15 @@
 include = "signoff/rotuma_crf.limits.toml"
 design = "design.json"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rotuma_crf.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rotuma_crf.sdc"]
+
 # MACROS
 [[macro]]
 name = "fakeram7_64x256"

@@ -2,7 +2,7 @@
 
 package rotuma_crf_tb_pkg;
 
-  localparam int CHAIN_COUNT = 16;
+  localparam int CHAIN_COUNT = 8;
   localparam int RECORDS = 256;
 
   // CRC32C

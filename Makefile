@@ -1,0 +1,63 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# DESIGN
+TOP := rotuma_crf
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILE := constraints/rotuma_crf.sdc
+CHAIN_COUNT ?=
+BUILD_DIR := build
+THREADS := 8
+
+# CONTENT STAMPS
+# A stage depends on a stamp that holds a hash of its inputs' content and settings. The stamp is
+# rewritten only when that hash changes, so a stage is redone on new content and never on a new date.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# TOOLS
+# Synthesis comes first because the other includes name its netlist in their prerequisites.
+include tools/synth.mk
+include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
+
+# TARGETS
+.PHONY: synth synth-chains equiv bench model clean
+
+synth: $(SYNTH_NETLIST)
+
+synth-chains: $(CHAIN_TRIAL_NETLISTS)
+
+equiv: $(EQUIV_PASSED)
+
+bench:
+	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench
+
+clean::
+	rm -rf $(BUILD_DIR)/signoff_bench
+
+# LAYOUT
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+else
+.PHONY: floorplan place
+floorplan place:
+	@echo "$@: flow/layout.mk is missing" >&2
+	@exit 1
+endif
+
+# MODEL
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+else
+model:
+	@echo "model: model/model.mk is missing" >&2
+	@exit 1
+endif

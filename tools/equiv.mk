@@ -1,0 +1,108 @@
+# EQUIVALENCE TOOL
+EQUIV_TOOL := eqcheck
+EQUIV_WALL_S := 3600
+
+# The checker refuses paths through a link and inputs in its own folder, so the job runs in the
+# resolved build folder with copies of its inputs one folder below.
+EQUIV_DIR := $(realpath $(BUILD_DIR))/eqcheck
+EQUIV_PASSED := $(EQUIV_DIR)/passed
+EQUIV_INPUTS = $(SYNTH_NETLIST) $(SYNTH_REFERENCE) $(SYNTH_REFERENCE).boxes $(SYNTH_REFERENCE_FINDINGS) \
+  $(SYNTH_HINTS)/hints.lec tools/equiv.mk
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+quoted_list = [$(subst $(space),$(comma)$(space),$(foreach item,$(1),'$(item)'))]
+
+$(EQUIV_DIR)/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(EQUIV_INPUTS),$(SYNTH_LIBERTY) $(EQUIV_WALL_S))
+
+# An x that the RTL leaves open (a read past the end of an array, say) must be free to take any
+# value in the netlist, or the proof fails on values that no simulation of the RTL defines.
+$(EQUIV_DIR)/job.yaml: $(EQUIV_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	@golden_x=free; \
+	 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(SYNTH_REFERENCE_FINDINGS); then golden_x=dont_care; fi; \
+	 { echo "input_paths:"; \
+	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	   echo "  - ['inputs/$(TOP).v', 'inputs/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$(TOP)'"; \
+	   echo "verilog_design2_top: '$(TOP)'"; \
+	   echo "liberty_files: $(call quoted_list,$(strip $(SYNTH_LIBERTY)))"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: $$golden_x"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk', 'apb_clk']"; \
+	   echo "control_rule: off"; \
+	   echo "clock_gates: as_enables"; \
+	   echo "hints: ['inputs/hints']"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: $(EQUIV_TOOL).log"; \
+	} > $@
+
+# Only exit status 0 is a proof. Status 2 (no answer) fails like a difference.
+$(EQUIV_PASSED): $(EQUIV_DIR)/job.yaml
+	rm -rf $(EQUIV_DIR)/inputs $@
+	mkdir -p $(EQUIV_DIR)/inputs
+	cp -r $(SYNTH_NETLIST) $(SYNTH_REFERENCE) $(SYNTH_REFERENCE).boxes $(SYNTH_HINTS) $(EQUIV_DIR)/inputs/
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > run.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' run.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit status $$status" >&2; exit 1; fi
+	grep -h 'Verdict' $(EQUIV_DIR)/run.out > $@
+
+.PHONY: eqcheck
+eqcheck: equiv
+
+# LAYOUT NETLIST
+# After scan insertion the netlist is compared in functional use: both test inputs are held at 0,
+# and the scan outputs, which the RTL ties low, are taken off both designs.
+EQUIV_LAYOUT_NETLIST ?= $(BUILD_DIR)/layout/3_place.v
+EQUIV_LAYOUT_DIR := $(realpath $(BUILD_DIR))/eqcheck_layout
+
+$(EQUIV_LAYOUT_DIR)/inputs.sha256: $(EQUIV_LAYOUT_NETLIST) FORCE
+	$(call content_stamp,$(EQUIV_LAYOUT_NETLIST) $(RTL_FILES) tools/equiv.mk,$(SYNTH_PARAMETERS) $(SYNTH_LIBERTY) $(EQUIV_WALL_S))
+
+$(EQUIV_LAYOUT_DIR)/passed: $(EQUIV_LAYOUT_DIR)/inputs.sha256
+	rm -rf $(@D)/inputs $@
+	mkdir -p $(@D)/inputs
+	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) \
+	  $(foreach assignment,$(SYNTH_PARAMETERS),-G $(assignment)) --remove-port scan_out \
+	  --findings $(@D)/inputs/reference.findings -o $(@D)/inputs/reference.v $(RTL_FILES) > $(@D)/reference.log 2>&1
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  head, end, body = text.partition(");"); \
+	  head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head, count=1); \
+	  body = re.sub(r"output\s+(\[[^]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", body, count=1); \
+	  open(sys.argv[2], "w").write(head + end + body)' $(EQUIV_LAYOUT_NETLIST) $(@D)/inputs/$(TOP).v
+	@golden_x=free; \
+	 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/inputs/reference.findings; then golden_x=dont_care; fi; \
+	 { echo "input_paths:"; \
+	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
+	   echo "  - ['inputs/$(TOP).v', 'inputs/reference.v.boxes']"; \
+	   echo "verilog_design1_top: '$(TOP)'"; \
+	   echo "verilog_design2_top: '$(TOP)'"; \
+	   echo "liberty_files: $(call quoted_list,$(strip $(SYNTH_LIBERTY)))"; \
+	   echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: $$golden_x"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk', 'apb_clk']"; \
+	   echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	   echo "control_rule: off"; \
+	   echo "clock_gates: as_enables"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	   echo "report_json: report.json"; \
+	   echo "log_file: $(EQUIV_TOOL).log"; \
+	} > $(@D)/job.yaml
+	cd $(@D) && $(EQUIV_TOOL) --config job.yaml > run.out 2>&1; \
+	  status=$$?; grep -h 'Verdict' run.out; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: exit status $$status" >&2; exit 1; fi
+	grep -h 'Verdict' $(@D)/run.out > $@
+
+.PHONY: eqcheck-layout
+eqcheck-layout: $(EQUIV_LAYOUT_DIR)/passed
+
+clean::
+	rm -rf $(EQUIV_DIR) $(EQUIV_LAYOUT_DIR)

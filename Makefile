@@ -29,13 +29,15 @@ include tools/synth.mk
 include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
 
 # TARGETS
-.PHONY: synth synth-chains equiv bench model clean
+.PHONY: synth synth-chains equiv equiv-layout bench model clean
 
 synth: $(SYNTH_NETLIST)
 
 synth-chains: $(CHAIN_TRIAL_NETLISTS)
 
 equiv: $(EQUIV_PASSED)
+
+equiv-layout: $(EQUIV_LAYOUT_DIR)/passed
 
 bench:
 	signoff run signoff/$(TOP).toml -j $(THREADS) --only lock,design,bench --out $(BUILD_DIR)/signoff_bench

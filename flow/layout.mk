@@ -1,0 +1,81 @@
+# LAYOUT SETTINGS
+LAYOUT_DIR := $(BUILD_DIR)/layout
+LAYOUT_NETLIST := $(SYNTH_NETLIST)
+LAYOUT_SDC := $(SDC_FILE)
+LAYOUT_MODE := layout
+LAYOUT_THREADS := 6
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+  LAYOUT_THREADS=$(LAYOUT_THREADS) SIGNOFF_MODE=$(LAYOUT_MODE)
+LAYOUT_COMMON := flow/settings.tcl flow/common.tcl tools/layout.mk tools/layout_checks.tcl
+
+OPENROAD := openroad
+PICTURE := doc/images/rotuma_crf_placed.png
+PICTURE_WIDTH := 640
+
+.PHONY: floorplan pdn place picture check-floorplan check-floorplan-negative layout-early
+
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+pdn: $(LAYOUT_DIR)/2_pdn.odb
+place: $(LAYOUT_DIR)/3_place.odb
+
+# FLOORPLAN
+$(LAYOUT_DIR)/1_floorplan.sha256: $(LAYOUT_NETLIST) FORCE
+	$(call content_stamp,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/floorplan.tcl flow/scan_swap.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_DIR)/1_floorplan.sha256
+	$(call run_layout,floorplan,$(LAYOUT_DIR)/1_floorplan.log)
+
+# POWER GRID
+$(LAYOUT_DIR)/2_pdn.sha256: $(LAYOUT_DIR)/1_floorplan.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/1_floorplan.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/pdn.tcl flow/bumps.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_DIR)/2_pdn.sha256
+	$(call run_layout,pdn,$(LAYOUT_DIR)/2_pdn.log)
+
+# PLACEMENT
+$(LAYOUT_DIR)/3_place.sha256: $(LAYOUT_DIR)/2_pdn.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/place.tcl flow/scan_stitch.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha256
+	$(call run_layout,place,$(LAYOUT_DIR)/3_place.log)
+
+$(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/3_place.odb
+
+# PICTURE
+# The viewer needs a display: offscreen drawing stands in for one.
+picture: $(LAYOUT_DIR)/3_place.def
+	@mkdir -p $(dir $(PICTURE))
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(OPENROAD) -gui flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+	@test -s $(PICTURE)
+
+# FLOORPLAN CHECK
+check-floorplan: $(LAYOUT_DIR)/3_place.def
+	CHECK_DEF=$< $(OPENROAD) -exit flow/check_floorplan.tcl 2>&1 | tee $(LAYOUT_DIR)/check_floorplan.log | grep -v '^\[INFO'
+	@grep -q '^floorplan check: .* checks passed' $(LAYOUT_DIR)/check_floorplan.log
+
+# Each case alters one thing in a copy of the placed layout, and the check
+# must fail on it with the expected message.
+NEGATIVE_DIR := $(LAYOUT_DIR)/negative
+check-floorplan-negative: $(LAYOUT_DIR)/3_place.def
+	@mkdir -p $(NEGATIVE_DIR)
+	sed '0,/\(fakeram7_64x256 + FIXED ( [0-9-]* [0-9-]* )\) FN ;/s//\1 N ;/' $< > $(NEGATIVE_DIR)/unmirrored.def
+	awk '/^ *- rx_tdata\[0\] /{pin=1} pin && /LAYER M[46] /{sub(/LAYER M[46] /, "LAYER M5 "); pin=0} {print}' \
+	  $< > $(NEGATIVE_DIR)/pin_layer.def
+	@for case in unmirrored:'is R0, not MY' pin_layer:'port rx_tdata\[0\] is on M5'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if CHECK_DEF=$(NEGATIVE_DIR)/$$name.def $(OPENROAD) -exit flow/check_floorplan.tcl \
+	      > $(NEGATIVE_DIR)/$$name.log 2>&1; then \
+	    echo "$$name: the floorplan check passed an altered layout" >&2; exit 1; \
+	  fi; \
+	  grep -q "$$message" $(NEGATIVE_DIR)/$$name.log \
+	    || { echo "$$name: the check failed without '$$message'" >&2; exit 1; }; \
+	  echo "$$name: failed as expected"; \
+	done
+
+# EARLY SIGN-OFF
+layout-early: $(LAYOUT_DIR)/3_place.def
+	signoff run signoff/$(TOP).toml --early $<
+
+clean::
+	rm -rf $(LAYOUT_DIR)

@@ -1,0 +1,61 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set scan_buffer BUFx4_ASAP7_75t_R
+set threshold_flavours {R L SL}
+
+# FLOORPLAN
+set target_utilisation 0.47
+set aspect_ratio 2.0            ;# core width over core height
+set core_margin_y 1.08          ;# die edge to core, north and south
+set core_margin_x 2.16          ;# twice the north margin, so the die is 2:1 as well
+set macro_halo 2.0
+set macro_grid_y 2.16           ;# common multiple of the row height and the M4 pitch
+set host_strip 20.0             ;# core bottom to the buffer macros
+set east_strip 15.0             ;# forwarding block to the east core edge
+set buffer_channel 24.0         ;# between the two columns of a line buffer
+set record_channel 12.0         ;# between the two record macros
+set placement_block_west 0.13   ;# west edge of the placement block, share of the core width
+set tap_distance 25.0
+
+# PINS
+set pin_sides {
+  left   {rx_* ack_in_*}
+  right  {fwd_* ack_out_*}
+  bottom {axi_* cpl_*}
+  top    {clk apb_* rst_n scan_*}
+}
+set horizontal_pin_layers {M4 M6}
+set vertical_pin_layers {M5 M7}
+set clock_pin_offset 5.0        ;# clk from the northwest corner
+
+# ROUTING
+set signal_layer_bottom M2
+set signal_layer_top M7
+
+# POWER GRID
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set m6_strap {width 0.288 spacing 0.096 pitch 6.48 offset 1.0}
+set m7_strap {width 0.544 spacing 0.256 pitch 12.96 offset 2.0}
+set m8_strap {width 1.6 spacing 2.0 pitch 10.8 offset 2.0}
+set m9_strap {width 1.6 spacing 2.0 pitch 7.2 offset 1.0}
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+set bump_pitch 50.0
+set bump_pad 16.0
+set bump_point_step 4.0
+
+# PLACEMENT
+set place_density 0.60
+set clock_insertion 350         ;# ps, the insertion delay the clock tree is built to
+
+# SCAN
+set core_chain_count 15
+set apb_chain_count 1
+set scan_band 10.8              ;# height of the bands that order the flops
+set reset_sync_pattern {u_reset_ctrl.u_*.*}   ;# flops inside the crf_reset_sync instances
+set reset_sync_flops 9                         ;# three synchronisers of three flops
+set sync_first_pattern {*.meta*}              ;# first stage of every crf_sync

@@ -4,7 +4,7 @@ EQUIV_WALL_S := 3600
 
 # The checker refuses paths through a link and inputs in its own folder, so the job runs in the
 # resolved build folder with copies of its inputs one folder below.
-EQUIV_DIR := $(realpath $(BUILD_DIR))/eqcheck
+EQUIV_DIR := $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/eqcheck
 EQUIV_PASSED := $(EQUIV_DIR)/passed
 EQUIV_INPUTS = $(SYNTH_NETLIST) $(SYNTH_REFERENCE) $(SYNTH_REFERENCE).boxes $(SYNTH_REFERENCE_FINDINGS) \
   $(SYNTH_HINTS)/hints.lec tools/equiv.mk
@@ -59,7 +59,7 @@ eqcheck: equiv
 # After scan insertion the netlist is compared in functional use: both test inputs are held at 0,
 # and the scan outputs, which the RTL ties low, are taken off both designs.
 EQUIV_LAYOUT_NETLIST ?= $(BUILD_DIR)/layout/3_place.v
-EQUIV_LAYOUT_DIR := $(realpath $(BUILD_DIR))/eqcheck_layout
+EQUIV_LAYOUT_DIR := $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/eqcheck_layout
 
 $(EQUIV_LAYOUT_DIR)/inputs.sha256: $(EQUIV_LAYOUT_NETLIST) FORCE
 	$(call content_stamp,$(EQUIV_LAYOUT_NETLIST) $(RTL_FILES) tools/equiv.mk,$(SYNTH_PARAMETERS) $(SYNTH_LIBERTY) $(EQUIV_WALL_S))

@@ -1,0 +1,45 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are setup at SS unless
+marked; hold is at FF. Area is standard cells and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um\ :sup:`2`)
+     - record
+   * - first synthesis, 16 chains
+     - synthesis
+     - 0 (estimate)
+     - n/a
+     - not timed
+     - n/a
+     - n/a
+     - 27,429
+     - first synthesis and the chain count
+   * - trial placement, 16 chains
+     - global placement
+     - -8.6
+     - -11.2
+     - not timed
+     - 0
+     - n/a
+     - 29,453
+     - placement at 8 chains (earlier trial)
+   * - placement, 8 chains
+     - global placement
+     - -29.7
+     - -58.1
+     - not timed
+     - 1 edge
+     - n/a
+     - 29,423
+     - placement at 8 chains

@@ -56,36 +56,35 @@ $(EQUIV_PASSED): $(EQUIV_DIR)/job.yaml
 eqcheck: equiv
 
 # LAYOUT NETLIST
-# After scan insertion the netlist is compared in functional use: both test inputs are held at 0,
-# and the scan outputs, which the RTL ties low, are taken off both designs.
+# The placed netlist is proved equal to the synthesized one, which the job above proves equal to
+# the RTL. Both keep the synthesized register names, so the proof pairs registers by name. Scan is
+# compared in functional use: both test inputs are held at 0, and the scan outputs, which
+# synthesis ties low and the stitched chains drive, are taken off both designs.
 EQUIV_LAYOUT_NETLIST ?= $(BUILD_DIR)/layout/3_place.v
 EQUIV_LAYOUT_DIR := $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/eqcheck_layout
+EQUIV_DROP_SCAN_OUT := python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+  head, end, body = text.partition(");"); \
+  head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head, count=1); \
+  body = re.sub(r"output\s+(\[[^]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", body, count=1); \
+  open(sys.argv[2], "w").write(head + end + body)'
 
-$(EQUIV_LAYOUT_DIR)/inputs.sha256: $(EQUIV_LAYOUT_NETLIST) FORCE
-	$(call content_stamp,$(EQUIV_LAYOUT_NETLIST) $(RTL_FILES) tools/equiv.mk,$(SYNTH_PARAMETERS) $(SYNTH_LIBERTY) $(EQUIV_WALL_S))
+$(EQUIV_LAYOUT_DIR)/inputs.sha256: $(EQUIV_LAYOUT_NETLIST) $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(EQUIV_LAYOUT_NETLIST) $(SYNTH_NETLIST) $(SYNTH_REFERENCE).boxes tools/equiv.mk,$(SYNTH_LIBERTY) $(EQUIV_WALL_S))
 
-$(EQUIV_LAYOUT_DIR)/passed: $(EQUIV_LAYOUT_DIR)/inputs.sha256
+$(EQUIV_LAYOUT_DIR)/passed: $(EQUIV_LAYOUT_DIR)/inputs.sha256 $(EQUIV_PASSED)
 	rm -rf $(@D)/inputs $@
 	mkdir -p $(@D)/inputs
-	$(SYNTH_TOOL) ref --top $(TOP) $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) \
-	  $(foreach assignment,$(SYNTH_PARAMETERS),-G $(assignment)) --remove-port scan_out \
-	  --findings $(@D)/inputs/reference.findings -o $(@D)/inputs/reference.v $(RTL_FILES) > $(@D)/reference.log 2>&1
-	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-	  head, end, body = text.partition(");"); \
-	  head = re.sub(r",\s*scan_out\b|\bscan_out\s*,", "", head, count=1); \
-	  body = re.sub(r"output\s+(\[[^]]*\]\s*)?scan_out\s*;", r"wire \1scan_out;", body, count=1); \
-	  open(sys.argv[2], "w").write(head + end + body)' $(EQUIV_LAYOUT_NETLIST) $(@D)/inputs/$(TOP).v
-	@golden_x=free; \
-	 if grep -qE '^(x|undriven|full_case|parallel_case) ' $(@D)/inputs/reference.findings; then golden_x=dont_care; fi; \
-	 { echo "input_paths:"; \
-	   echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
-	   echo "  - ['inputs/$(TOP).v', 'inputs/reference.v.boxes']"; \
+	cp $(SYNTH_REFERENCE).boxes $(@D)/inputs/boxes.v
+	$(EQUIV_DROP_SCAN_OUT) $(SYNTH_NETLIST) $(@D)/inputs/synthesized.v
+	$(EQUIV_DROP_SCAN_OUT) $(EQUIV_LAYOUT_NETLIST) $(@D)/inputs/placed.v
+	@{ echo "input_paths:"; \
+	   echo "  - ['inputs/synthesized.v', 'inputs/boxes.v']"; \
+	   echo "  - ['inputs/placed.v', 'inputs/boxes.v']"; \
 	   echo "verilog_design1_top: '$(TOP)'"; \
 	   echo "verilog_design2_top: '$(TOP)'"; \
 	   echo "liberty_files: $(call quoted_list,$(strip $(SYNTH_LIBERTY)))"; \
 	   echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: $$golden_x"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk', 'apb_clk']"; \
 	   echo "constants: {scan_en: 0, scan_mode: 0}"; \

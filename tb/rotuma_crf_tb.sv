@@ -266,6 +266,11 @@ module rotuma_crf_tb;
   bit [1:0]    plan_response[bit [63:0]];
   bit          plan_drop_ack[bit [63:0]];
   bit          plan_ack_with_b[bit [63:0]];
+  bit          plan_slow_response[bit [63:0]];
+  int          slow_response_delay = 100;
+
+  // outcomes seen per record: bit 0 acknowledged, 1 tail, 2 corrupt, 3 write error, 4 timeout
+  bit [4:0]    record_outcomes[RECORDS];
 
   // successor model
   bit [63:0]   succ_tag[$];
@@ -600,6 +605,8 @@ module rotuma_crf_tb;
       f.drop_ack = 1'b1;
     if (plan_ack_with_b.exists(f.sender_tag))
       f.ack_with_response = 1'b1;
+    if (plan_slow_response.exists(f.sender_tag))
+      f.slow_response = 1'b1;
     live[{8'(chain), seq}] = f;
     chain_live[chain].push_back(f);
     by_tag[f.sender_tag] = f;
@@ -897,6 +904,10 @@ module rotuma_crf_tb;
         break;
       end
     completion_count++;
+    if (status == 0)
+      record_outcomes[index][f.tail ? 1 : 0] = 1'b1;
+    else
+      record_outcomes[index][status + 1] = 1'b1;
     if (status == 2 || status == 3) begin
       ch_active[f.chain] = 1'b0;
       ch_cause[f.chain] = 2'(status);
@@ -1250,6 +1261,8 @@ module rotuma_crf_tb;
     if (b.w_seen == b.beats) begin
       void'(w_pending.pop_front());
       b.due_cycle = cycle + longint'(urange(b_delay_min, b_delay_max));
+      if (f.slow_response)
+        b.due_cycle = cycle + longint'(slow_response_delay);
       b_done[b.id].push_back(b);
       b_done_total++;
     end
@@ -2318,6 +2331,7 @@ module rotuma_crf_tb;
     reg_expect(REG_COMPLETIONS, 32'h0, "COMPLETIONS after a write");
     reg_expect(chain_reg(0, CH_ACCEPTED), 32'h0, "ACCEPTED after a write");
     reg_expect(12'h003, ID_VALUE, "ID at byte address 3");
+    test_register_bits();
 
     // unmapped addresses
     unmapped = '{12'h020, 12'h0FC, 12'h300, 12'h4FC, 12'h500, 12'h5FC, 12'h640, 12'h67C, 12'h700, 12'hFFC};
@@ -2361,6 +2375,21 @@ module rotuma_crf_tb;
       tick_period = data;
       reg_write(REG_TICK_PERIOD, 32'd0);
     end
+
+    // APB reset under an open access
+    for (int start = 0; start < 4; start++)
+      apb_reset_under_access(start, 12);
+
+    // In scan_mode the reset synchronisers are bypassed, and with both
+    // resets high and scan_en low the block runs as in functional use.
+    scan_mode = 1'b1;
+    tick(8);
+    reg_expect(REG_ID, ID_VALUE, "ID in scan_mode");
+    reg_write(REG_TICK_PERIOD, 32'h0000_0321);
+    reg_expect(REG_TICK_PERIOD, 32'h0000_0321, "TICK_PERIOD in scan_mode");
+    reg_write(REG_TICK_PERIOD, 32'd0);
+    scan_mode = 1'b0;
+    tick(8);
 
     // core registers during a core reset
     rst_n = 1'b0;
@@ -2471,6 +2500,286 @@ module rotuma_crf_tb;
   endtask
 
 
+  task automatic set_chain_role(int chain, bit tail);
+    if (!ch_active[chain] || !ch_enable[chain] || ch_tail[chain] != tail)
+      reg_write(chain_reg(chain, CH_CTRL), {29'd0, 1'b1, tail, 1'b1});
+  endtask
+
+  task automatic check_record_outcomes(bit [4:0] wanted, string phase);
+    int missing;
+    missing = 0;
+    foreach (record_outcomes[i])
+      if ((record_outcomes[i] & wanted) != wanted) begin
+        if (missing == 0)
+          fail($sformatf("%s: record %0d saw outcomes %b, wanted %b", phase, i, record_outcomes[i], wanted));
+        missing++;
+      end
+    if (missing > 0)
+      $display("%s: %0d records short of an outcome", phase, missing);
+  endtask
+
+  // Roles: 0 acknowledged, 1 tail, 2 corrupt, 3 write error, 4 timeout,
+  // 5 acknowledged with its write response held past four ticks, 6 acknowledged.
+  // Seven records a round move the round robin by seven, so 256 rounds give
+  // every record every role.
+  task automatic record_round(int round);
+    bit [63:0] tag;
+    int chain;
+    int corrupt_kinds[4];
+
+    corrupt_kinds = '{K_DIGEST, K_POISON, K_EARLY, K_LATE};
+    for (int c = 0; c < CHAIN_COUNT; c++)
+      set_chain_role(c, c == (1 + round) % CHAIN_COUNT);
+
+    for (int role = 0; role < 7; role++) begin
+      chain = (role + round) % CHAIN_COUNT;
+      case (role)
+        2: tag = send(chain, urange(1, 3), random_offset(64), corrupt_kinds[round % 4]);
+        3: begin
+          tag = send(chain, urange(1, 2), random_offset(64));
+          plan_response[tag] = (round % 2 == 0) ? 2'd2 : 2'd3;
+        end
+        4: begin
+          tag = send(chain, urange(1, 2), random_offset(64));
+          plan_drop_ack[tag] = 1'b1;
+        end
+        5: begin
+          tag = send(chain, 1, random_offset(64));
+          plan_slow_response[tag] = 1'b1;
+          plan_ack_with_b[tag] = 1'b1;
+        end
+        default: tag = send(chain, urange(1, 3), random_offset(64));
+      endcase
+    end
+
+    // discards on the spare chain and out of range
+    void'(send((7 + round) % CHAIN_COUNT, 1, random_offset(64), (round % 2 == 0) ? K_SEQ : K_ALIGN, 0, 1'b0));
+    if (round % 16 == 0)
+      void'(send(CHAIN_COUNT + round % 8, 1, random_offset(64), K_GOOD, 0, 1'b0));
+    wait_rx_empty();
+    wait_quiet();
+  endtask
+
+  task automatic held_completions(int frames);
+    cpl_ready_pct = 0;
+    for (int n = 0; n < frames; n++)
+      void'(send(n % 2, 1, random_offset(64)));
+    wait_rx_empty();
+    tick(40);
+    tick(8 * int'(tick_period));
+
+    // A few tail frames wait for their share and take the first records
+    // freed in the drain, so they retire while the drain is still running.
+    for (int n = 0; n < 3; n++)
+      void'(send(1, 1, random_offset(64)));
+    cpl_ready_pct = 100;
+    wait_quiet();
+  endtask
+
+  task automatic test_records();
+    bit [63:0] tag;
+    tb_frame f;
+    int period;
+    int chain;
+    int waited;
+    int phase;
+    int shortest;
+    int longest;
+    int missing;
+
+    // OUTCOME SWEEP
+    period = 8;
+    reg_write(REG_TICK_PERIOD, 32'(period));
+    for (int c = 0; c < CHAIN_COUNT; c++)
+      configure_chain(c, 1'b0, RECORDS / CHAIN_COUNT);
+    slow_response_delay = 6 * period;
+    foreach (record_outcomes[i])
+      record_outcomes[i] = 5'd0;
+    for (int round = 0; round < RECORDS; round++) begin
+      record_round(round);
+      if (round % 64 == 63)
+        check_counters();
+    end
+    check_record_outcomes(5'b11111, "outcome sweep");
+
+    // READY RECORDS BEHIND A STALLED COMPLETION PORT
+    // The first few records of a pass are picked before the port stalls,
+    // so a second pass starts 101 records on.
+    for (int c = 0; c < CHAIN_COUNT; c++)
+      reg_write(quota_reg(c), (c < 2) ? 32'(RECORDS / 2) : 32'd0);
+    set_chain_role(0, 1'b0);
+    set_chain_role(1, 1'b1);
+    foreach (record_outcomes[i])
+      record_outcomes[i] = 5'd0;
+    held_completions(RECORDS);
+    for (int n = 0; n < 101; n++)
+      void'(send(n % 2, 1, random_offset(64)));
+    wait_rx_empty();
+    wait_quiet();
+    held_completions(RECORDS);
+    missing = 0;
+    foreach (record_outcomes[i])
+      if (record_outcomes[i][1:0] == 2'b00)
+        missing++;
+    if (missing > 0)
+      fail($sformatf("stalled completions: %0d records never retired", missing));
+    check_counters();
+
+    // TIMEOUT ON THE FOURTH TICK
+    // One record at a time, with the write response moved across the tick
+    // phase. The completion must keep one phase against the ticks and come
+    // 3 to 4 periods after the response, plus the relay.
+    period = 24;
+    reg_write(REG_TICK_PERIOD, 32'(period));
+    for (int c = 0; c < CHAIN_COUNT; c++)
+      reg_write(quota_reg(c), 32'd8);
+    phase = -1;
+    shortest = 1 << 30;
+    longest = 0;
+    for (int n = 0; n < 2 * period; n++) begin
+      chain = n % CHAIN_COUNT;
+      set_chain_role(chain, 1'b0);
+      b_delay_min = 1 + n % period;
+      b_delay_max = 1 + n % period;
+      tag = send(chain, 1, random_offset(64));
+      plan_drop_ack[tag] = 1'b1;
+      wait_frame_done(tag);
+      f = by_tag[tag];
+      if (f.status != 3) begin
+        fail($sformatf("timeout probe %0d completed with status %0d", n, f.status));
+        continue;
+      end
+      waited = int'(f.complete_cycle - f.last_response_cycle);
+      if (waited < shortest)
+        shortest = waited;
+      if (waited > longest)
+        longest = waited;
+      if (waited <= 3 * period || waited > 4 * period + 8)
+        fail($sformatf("timeout %0d cycles after the last write response, tick period %0d", waited, period));
+      if (phase < 0)
+        phase = int'(f.complete_cycle % period);
+      else if (int'(f.complete_cycle % period) != phase)
+        fail($sformatf("timeout completion at tick phase %0d, earlier ones at %0d", f.complete_cycle % period, phase));
+    end
+    $display("timeouts: %0d to %0d cycles after the last write response, tick period %0d", shortest, longest, period);
+    if (longest - shortest < period - 4)
+      fail($sformatf("timeout delays span %0d cycles, less than the tick period %0d", longest - shortest, period));
+    set_quiet_knobs();
+    reg_write(REG_TICK_PERIOD, 32'd0);
+    for (int c = 0; c < CHAIN_COUNT; c++)
+      set_chain_role(c, 1'b0);
+    wait_quiet();
+    check_counters();
+
+    // STRAY RESPONSES
+    stray_pct = 1000;
+    tick(40);
+    stray_pct = 0;
+    tick(20);
+    if (stray_count == 0)
+      fail("no stray write response was driven");
+    check_counters();
+  endtask
+
+  task automatic test_register_bits();
+    bit [31:0] patterns[4];
+    bit [31:0] quota_patterns[5];
+    bit [11:0] addr;
+
+    patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hAAAA_AAAA, 32'h5555_5555};
+    quota_patterns = '{32'h0000_00FF, 32'h0000_0100, 32'h0000_00AA, 32'h0000_0055, 32'h0000_0000};
+
+    // WHOLE WORDS
+    foreach (patterns[p]) begin
+      reg_write(REG_TICK_PERIOD, patterns[p]);
+      reg_expect(REG_TICK_PERIOD, tick_period, "TICK_PERIOD pattern");
+      for (int c = 0; c < CHAIN_COUNT; c++) begin
+        for (int r = 0; r < 5; r++) begin
+          addr = chain_reg(c, 12'(4 * r));
+          reg_write(addr, patterns[p] ^ ((r == 0) ? 32'd0 : 32'(c)));
+        end
+        reg_expect(chain_reg(c, CH_CTRL), model_ctrl(c), $sformatf("CTRL pattern of chain %0d", c));
+        reg_expect(chain_reg(c, CH_EXPECTED), ch_expected[c], $sformatf("EXPECTED pattern of chain %0d", c));
+        reg_expect(chain_reg(c, CH_SUCCESSOR), {16'd0, ch_successor[c]}, $sformatf("SUCCESSOR pattern of chain %0d", c));
+        reg_expect(chain_reg(c, CH_BASE_LO), ch_base[c][31:0], $sformatf("BASE_LO pattern of chain %0d", c));
+        reg_expect(chain_reg(c, CH_BASE_HI), {16'd0, ch_base[c][47:32]}, $sformatf("BASE_HI pattern of chain %0d", c));
+      end
+    end
+    for (int c = 0; c < CHAIN_COUNT; c++)
+      foreach (quota_patterns[p]) begin
+        reg_write(quota_reg(c), quota_patterns[p]);
+        reg_expect(quota_reg(c), 32'(ch_quota[c]), $sformatf("QUOTA pattern of chain %0d", c));
+      end
+
+    // ONE BYTE LANE AT A TIME
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(REG_TICK_PERIOD, 32'h0);
+      reg_write(REG_TICK_PERIOD, 32'hFFFF_FFFF, 4'(1 << lane));
+      reg_expect(REG_TICK_PERIOD, tick_period, "TICK_PERIOD after a one-lane write");
+      for (int r = 1; r < 5; r++) begin
+        addr = chain_reg(lane, 12'(4 * r));
+        reg_write(addr, 32'hFFFF_FFFF);
+        reg_write(addr, 32'h0, 4'(1 << lane));
+      end
+      reg_expect(chain_reg(lane, CH_EXPECTED), ch_expected[lane], "EXPECTED after a one-lane write");
+      reg_expect(chain_reg(lane, CH_SUCCESSOR), {16'd0, ch_successor[lane]}, "SUCCESSOR after a one-lane write");
+      reg_expect(chain_reg(lane, CH_BASE_LO), ch_base[lane][31:0], "BASE_LO after a one-lane write");
+      reg_expect(chain_reg(lane, CH_BASE_HI), {16'd0, ch_base[lane][47:32]}, "BASE_HI after a one-lane write");
+      reg_write(quota_reg(lane), 32'h0000_0000);
+      reg_write(quota_reg(lane), 32'h0000_01FF, 4'(1 << lane));
+      reg_expect(quota_reg(lane), 32'(ch_quota[lane]), "QUOTA after a one-lane write");
+    end
+    reg_write(REG_TICK_PERIOD, 32'h0);
+    for (int c = 0; c < CHAIN_COUNT; c++) begin
+      reg_write(chain_reg(c, CH_CTRL), 32'h0);
+      reg_write(quota_reg(c), 32'h0);
+    end
+  endtask
+
+  // The master keeps an access open through an APB reset, as one on
+  // another reset would. The slave must not complete it from the fifth
+  // apb_clk edge of the reset, once the synchroniser has acted, until the
+  // synchroniser has released it again.
+  task automatic apb_reset_under_access(int start, int length);
+    bit [31:0] data;
+    bit error;
+
+    @(posedge apb_clk);
+    #(apb_drive);
+    apb_rst_n = 1'b0;
+    repeat (start) @(posedge apb_clk);
+    #(apb_drive);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = REG_ID;
+    apb_pstrb = 4'd0;
+    @(posedge apb_clk);
+    #(apb_drive);
+    apb_penable = 1'b1;
+    for (int edge_count = start + 2; edge_count <= length; edge_count++) begin
+      @(posedge apb_clk);
+      if (edge_count > 4 && apb_pready === 1'b1)
+        fail($sformatf("APB access completed %0d apb_clk edges into an APB reset", edge_count));
+    end
+    #(apb_drive);
+    apb_rst_n = 1'b1;
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge apb_clk);
+      if (apb_pready === 1'b1)
+        fail($sformatf("APB access completed %0d apb_clk edges after an APB reset", edge_count));
+    end
+    #(apb_drive);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+
+    apb_access(1'b0, REG_ID, 32'd0, 4'd0, data, error);
+    if (error || data !== ID_VALUE)
+      fail($sformatf("ID reads %h (error %0d) after an APB reset under an open access", data, error));
+    reg_expect(REG_TICK_PERIOD, tick_period, "TICK_PERIOD after an APB reset under an open access");
+  endtask
+
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
@@ -2485,7 +2794,10 @@ module rotuma_crf_tb;
       "responses":  test_responses();
       "boundary":   test_boundary();
       "core_reset": test_core_reset();
-      "errors":     test_errors();
+      "errors":     begin
+        test_errors();
+        test_records();
+      end
       "apb":        test_apb();
       "idle":       test_idle();
       "load25":     test_load25();

@@ -84,6 +84,7 @@ package rotuma_crf_tb_pkg;
     // successor instructions
     bit drop_ack;
     bit ack_with_response;
+    bit slow_response;         // write response held past four ticks
   endclass
 
   class tb_burst;

@@ -361,6 +361,12 @@ and the chain stops. Its age counts ticks seen after its last response, so
 it retires on the fourth tick after that response. The tick counter starts
 from zero at the core reset and at every write of ``TICK_PERIOD``.
 
+A stop for a write error or a timeout lands when the record retires, so
+headers of the chain accepted before then stand. A corrupt frame that also
+gets a write error completes with status digest error. With ``TICK_PERIOD`` at
+0 a record whose acknowledgment never comes keeps its share for ever, so once
+the chain's share is used up its next header holds every chain's traffic.
+
 A stopped chain discards every header. Software restarts it by writing the
 expected sequence and then setting ``active`` in the chain's control register.
 
@@ -401,8 +407,12 @@ Two nodes that replicate to each other can otherwise block each other's
 records: when every record of both waits for an acknowledgment from the other,
 neither accepts the frame that would send it. To avoid this, the source at the
 head of each chain keeps no more writes of the chain outstanding than the
-smallest share that the chain has at any of its nodes. A forwarded frame then
-always finds a record.
+smallest share that the chain has at any of its nodes. A write stays
+outstanding until every node has freed its record, which for a frame that is
+never acknowledged (corrupt, write error or timeout) is when the source sees
+its completion or its own timeout. A forwarded frame then always finds a
+record. The protocol model check shows the deadlock without shares and its
+absence with them.
 
 Where requests meet
 -------------------

@@ -247,8 +247,11 @@ The specification leaves these points open. The models use the choices below.
 - An acknowledgment that arrives before the record's last write response is
   taken, and an acknowledgment for a record with a write error is taken but
   changes nothing.
-- A write error stops the chain when the response is taken, not when the
-  record retires.
+- A write error stops the chain when the response is taken. The design stops
+  it later, when the record retires, as the interface specification now says.
+  The model therefore discards some headers that the design accepts; the
+  properties it checks hold for every accepted frame either way, but the
+  window between the response and the retirement is not explored.
 - A stop from the record side at the edge where stage 3 accepts a header of
   the same chain does not undo the acceptance. The header was judged on the
   context before the edge, and the next header is discarded.

@@ -39,19 +39,33 @@ module crf_ackpath (
     localparam int COMPLETION_DEPTH = 4;
 
     logic        gated_clk;
+    logic        intake_clk;
     logic        gate_enable;
     logic        reset_copy;
     logic [2:0]  ack_count;
     logic [2:0]  completion_count;
     logic [31:0] completions;
 
+    // CLOCK GATE
+    always_ff @(posedge clk) begin
+        reset_copy <= reset;
+    end
+
     // ACKNOWLEDGMENT IN
-    // The port registers run on the ungated clock, so an arriving
-    // acknowledgment never waits for the unit gate. Ready is always high here
-    // and the top gates it with the port enable, which rises with rx_tready.
+    // The port registers have a gate of their own that the arriving valid
+    // opens, so an acknowledgment never waits for the unit gate. Ready is
+    // always high here and the top gates it with the port enable, which rises
+    // with rx_tready.
     assign ack_in_tready = 1'b1;
 
-    always_ff @(posedge clk) begin
+    crf_clock_gate u_intake_gate (
+        .clk         (clk),
+        .enable      (ack_in_tvalid | ackin_valid | reset_copy),
+        .test_enable (scan_en),
+        .gated_clk   (intake_clk)
+    );
+
+    always_ff @(posedge intake_clk) begin
         if (reset) begin
             ackin_valid <= 1'b0;
         end else begin
@@ -59,15 +73,10 @@ module crf_ackpath (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge intake_clk) begin
         if (ack_in_tvalid) begin
             ackin_tag <= ack_in_tdata;
         end
-    end
-
-    // CLOCK GATE
-    always_ff @(posedge clk) begin
-        reset_copy <= reset;
     end
 
     assign gate_enable = ack_out_tvalid | cpl_tvalid | retire_valid | reset_copy | reg_valid;

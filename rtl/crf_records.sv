@@ -65,6 +65,7 @@ module crf_records #(
     logic        unit_pending;
     logic        tick;
     logic        tick_running;
+    logic        tick_clk;
     logic [31:0] tick_count;
     logic        tick_carry;
     logic [31:0] tick_period;
@@ -199,12 +200,20 @@ module crf_records #(
     end
 
     // TIMEOUT TICK
-    // The tick counter runs on the ungated clock, and the tick pulse wakes the unit gate.
+    // The tick counter has a gate of its own, open while ticks are on, and the
+    // tick pulse wakes the unit gate.
     assign tick_running = tick_period != 32'd0;
+
+    crf_clock_gate u_tick_gate (
+        .clk         (clk),
+        .enable      (tick_running | reset_copy | period_write),
+        .test_enable (scan_en),
+        .gated_clk   (tick_clk)
+    );
 
     // The count runs from 1 to the period. The carry into the upper half is
     // registered a cycle ahead, which halves the carry chain.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge tick_clk) begin
         if (reset || period_write) begin
             tick_count <= 32'd1;
             tick_carry <= 1'b0;

@@ -4,6 +4,7 @@ module crf_regs #(
 ) (
     input  logic        clk,
     input  logic        full_reset,
+    input  logic        scan_en,
     input  logic        core_reset,
     input  logic [7:0]  epoch,
     input  logic [8:0]  free_count,
@@ -46,6 +47,8 @@ module crf_regs #(
     logic        in_map;
     logic [11:2] word_addr;
     logic [31:0] own_rdata;
+    logic        reset_copy;
+    logic        gated_clk;
 
     // REQUEST SYNCHRONISER
     crf_sync #(.WIDTH(1)) u_request_sync (
@@ -58,11 +61,25 @@ module crf_regs #(
     assign busy    = decode_step | bus_step | read_step | core_ack;
     assign capture = request_seen & ~busy;
 
+    // UNIT CLOCK GATE
+    // The synchroniser above stays on the free clock, so a request is always
+    // seen; everything below wakes on it.
+    always_ff @(posedge clk) begin
+        reset_copy <= full_reset;
+    end
+
+    crf_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (request_seen | busy | reset_copy),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
     // REQUEST CAPTURE
     // The held request is stable while request_seen is high and core_ack low.
     // It is copied once, under the synchronised enable alone, and everything
     // after this point works on clk registers.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
         if (capture) begin
             reg_write <= held_write;
             word_addr <= held_addr;
@@ -88,7 +105,7 @@ module crf_regs #(
     end
 
     // ACCESS STEPS
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
         if (full_reset) begin
             decode_step <= 1'b0;
             reg_valid   <= 1'b0;
@@ -103,7 +120,7 @@ module crf_regs #(
     end
 
     // An access that meets the core reset in any of its cycles ends in error.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
         if (decode_step) begin
             rejected <= ~in_map | core_reset;
         end else if (bus_step) begin
@@ -124,7 +141,7 @@ module crf_regs #(
     // RESPONSE
     // Own registers are sampled in cycle t like the units' registers, and the
     // units' read data is merged in at t + 1.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
         if (bus_step) begin
             response_rdata <= reg_write ? 32'd0 : own_rdata;
         end else if (read_step) begin
@@ -136,13 +153,13 @@ module crf_regs #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
         if (read_step) begin
             response_error <= rejected | core_reset;
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
         if (full_reset) begin
             core_ack <= 1'b0;
         end else if (read_step) begin

@@ -463,6 +463,7 @@ module rotuma_crf #(
     crf_regs #(.CHAIN_COUNT(CHAIN_COUNT)) u_regs (
         .clk            (clk),
         .full_reset     (full_reset),
+        .scan_en        (scan_en),
         .core_reset     (core_reset),
         .epoch          (epoch),
         .free_count     (free_count),

@@ -1930,8 +1930,160 @@ module rotuma_crf_tb;
     check_image();
   endtask
 
+  // Expects rx held with beats waiting and no output offered, for the
+  // given cycles.
+  task automatic expect_held(int cycles, string phase);
+    if (rx_queue.size() == 0) begin
+      fail($sformatf("%s: no rx beat left waiting", phase));
+      return;
+    end
+    for (int k = 1; k <= cycles; k++) begin
+      tick();
+      if (rx_tready !== 1'b0) begin
+        fail($sformatf("%s: rx_tready %b %0d cycles into the hold, %0d beats waiting", phase, rx_tready, k, rx_queue.size()));
+        return;
+      end
+      if (fwd_tvalid !== 1'b0 || axi_awvalid !== 1'b0 || axi_wvalid !== 1'b0
+          || cpl_tvalid !== 1'b0 || ack_out_tvalid !== 1'b0) begin
+        fail($sformatf("%s: output offered %0d cycles into the hold (fwd_tvalid %b awvalid %b wvalid %b cpl_tvalid %b ack_out_tvalid %b)",
+                       phase, k, fwd_tvalid, axi_awvalid, axi_wvalid, cpl_tvalid, ack_out_tvalid));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_forwarded(bit [63:0] tag, int limit, string phase);
+    int waited;
+    waited = 0;
+    while (!(by_tag.exists(tag) && by_tag[tag].forwarded_header)) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: header not forwarded %0d cycles on", phase, limit));
+        return;
+      end
+    end
+  endtask
+
+  // every frame forwarded and written, acknowledgments aside
+  function automatic bit all_written();
+    if (rx_queue.size() > 0 || fwd_expect_frame.size() > 0 || w_pending.size() > 0
+        || b_done_total > 0 || outstanding_bursts > 0)
+      return 1'b0;
+    foreach (aw_expect[c])
+      if (aw_expect[c].size() > 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  task automatic wait_written(int limit);
+    int waited;
+    waited = 0;
+    while (!all_written()) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("frames not forwarded and written %0d cycles on", limit));
+        return;
+      end
+    end
+  endtask
+
+  // Lets the oldest held acknowledgment of a chain through.
+  function automatic void release_one_ack(int chain);
+    foreach (succ_frame[i])
+      if (succ_frame[i] != null && succ_frame[i].chain == chain) begin
+        succ_frame[i] = null;
+        succ_due[i] = cycle;
+        return;
+      end
+    fail($sformatf("no held acknowledgment of chain %0d to release", chain));
+  endfunction
+
+  // SHARE OF ZERO
+  // Chain 1 runs with QUOTA at its reset value. Its header waits for a
+  // share no record can free, and holds chain 0 behind it.
+  task automatic zero_share_holds();
+    bit [63:0] waiting_tag;
+    bit [63:0] behind_tag;
+    string phase;
+
+    phase = "chain 1 header at a share of 0";
+    configure_chain(0, 1'b0, 4);
+    source.next_seq[1] = $urandom;
+    reg_write(chain_reg(1, CH_EXPECTED), source.next_seq[1]);
+    reg_write(chain_reg(1, CH_CTRL), 32'h5);
+    tick(20);
+
+    waiting_tag = send(1, 1, random_offset(64));
+    behind_tag = send(0, 8, random_offset(64));
+    tick(40);
+    fork
+      expect_held(400, phase);
+      begin
+        reg_expect(chain_reg(0, CH_DISCARDED), 32'd0, "DISCARDED of chain 0 behind a share of 0");
+        reg_expect(chain_reg(1, CH_DISCARDED), 32'd0, "DISCARDED of chain 1 at a share of 0");
+        reg_expect(quota_reg(1), 32'd0, "QUOTA of chain 1 at a share of 0");
+        reg_expect(REG_STATUS, {15'd0, 9'd256, epoch}, "STATUS behind a share of 0");
+      end
+    join
+
+    // mirrored first, since the header can leave before the APB response
+    model_reg_write(quota_reg(1), 32'd4, 4'hF);
+    reg_write(quota_reg(1), 32'd4);
+    wait_frame_done(waiting_tag, 2000);
+    wait_frame_done(behind_tag, 2000);
+    if (by_tag.exists(waiting_tag) && by_tag.exists(behind_tag)
+        && by_tag[waiting_tag].forwarded_header && by_tag[behind_tag].forwarded_header
+        && by_tag[behind_tag].forward_cycle <= by_tag[waiting_tag].forward_cycle)
+      fail("chain 0 frame forwarded ahead of the chain 1 frame it queued behind");
+    wait_rx_empty();
+    wait_quiet();
+    check_counters(2);
+  endtask
+
+  // SHARE FULL, ACKNOWLEDGMENTS HELD
+  // The successor holds chain 0's acknowledgments. The header after its
+  // share waits, not discarded, and holds chain 1 behind it until one
+  // acknowledgment frees a record.
+  task automatic full_share_holds();
+    bit [63:0] waiting_tag;
+    bit [63:0] behind_tag;
+    string phase;
+
+    phase = "chain 0 header after its share of 4";
+    ack_hold_chain = 0;
+    for (int n = 0; n < 4; n++)
+      void'(send(0, 1, random_offset(64)));
+    wait_written(2000);
+    tick(20);
+    reg_expect(quota_reg(0), 32'h0004_0004, "QUOTA of chain 0 at its share");
+
+    waiting_tag = send(0, 1, random_offset(64));
+    behind_tag = send(1, 8, random_offset(64));
+    tick(40);
+    fork
+      expect_held(400, phase);
+      begin
+        reg_expect(chain_reg(0, CH_DISCARDED), ch_discarded[0], "DISCARDED of chain 0 after its share");
+        reg_expect(chain_reg(1, CH_DISCARDED), ch_discarded[1], "DISCARDED of chain 1 behind it");
+        reg_expect(quota_reg(0), 32'h0004_0004, "QUOTA of chain 0 with a header waiting");
+        reg_expect(quota_reg(1), 32'h0000_0004, "QUOTA of chain 1 queued behind");
+      end
+    join
+
+    release_one_ack(0);
+    wait_forwarded(waiting_tag, 200, phase);
+    wait_frame_done(behind_tag, 2000);
+    reg_expect(quota_reg(0), 32'h0004_0004, "QUOTA of chain 0 back at its share");
+    ack_hold_chain = -1;
+    wait_rx_empty();
+    wait_quiet();
+  endtask
+
   task automatic test_stalls();
     int chain;
+    zero_share_holds();
     configure_chain(0, 1'b0, 4);
     configure_chain(1, 1'b0, 4);
     configure_chain(2, 1'b0, 2);
@@ -1958,6 +2110,7 @@ module rotuma_crf_tb;
     wait_rx_empty(200000);
     wait_quiet(100000);
     set_quiet_knobs();
+    full_share_holds();
     check_counters(4);
     check_image();
   endtask

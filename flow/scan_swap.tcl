@@ -45,6 +45,34 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of every gate that it infers low. Each such
+# gate moves to the scan enable net, or its flops would not shift, and a tie
+# cell left without a load goes.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_pin [$inst findITerm SE]
+  set net [$test_pin getNet]
+  if {$net eq "NULL" || [$net getName] eq [$scan_enable getName]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  $test_pin disconnect
+  $test_pin connect $scan_enable_flops
+  incr gates_moved
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+}
+puts "clock gates moved to the scan enable: $gates_moved"
+
 if {$kept != $reset_sync_flops} {
   error "expected $reset_sync_flops reset synchroniser flops, found $kept"
 }

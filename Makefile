@@ -55,6 +55,9 @@ floorplan place:
 	@exit 1
 endif
 
+# OWN CHECKS
+include checks/checks.mk
+
 # MODEL
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -10,13 +10,19 @@ LAYOUT_COMMON := flow/settings.tcl flow/common.tcl tools/layout.mk tools/layout_
 
 OPENROAD := openroad
 PICTURE := doc/images/rotuma_crf_placed.png
+PICTURE_ROUTED := doc/images/rotuma_crf_routed.png
 PICTURE_WIDTH := 640
 
-.PHONY: floorplan pdn place picture check-floorplan check-floorplan-negative layout-early
+.PHONY: floorplan pdn place cts route eco gds picture picture-routed clock-report \
+  signoff-timing signoff-full check-floorplan check-floorplan-negative layout-early
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+eco: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
 
 # FLOORPLAN
 $(LAYOUT_DIR)/1_floorplan.sha256: $(LAYOUT_NETLIST) FORCE
@@ -41,6 +47,48 @@ $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_DIR)/3_place.sha256
 
 $(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/3_place.odb
 
+# CLOCK TREE
+$(LAYOUT_DIR)/4_cts.sha256: $(LAYOUT_DIR)/3_place.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/cts.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha256
+	$(call run_layout,cts,$(LAYOUT_DIR)/4_cts.log)
+
+$(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
+
+# ROUTING
+$(LAYOUT_DIR)/5_route.sha256: $(LAYOUT_DIR)/4_cts.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/route.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
+
+# Detailed routing runs on eight threads, held to eight cores so that its run time can be compared.
+ROUTE_CORES := 0-7
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_DIR)/5_route.sha256
+	$(call run_layout,route,$(LAYOUT_DIR)/5_route.log,,taskset -c $(ROUTE_CORES))
+
+$(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb
+
+# ECO
+$(LAYOUT_DIR)/6_final.sha256: $(LAYOUT_DIR)/5_route.odb FORCE
+	$(call content_stamp,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/eco.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha256
+	$(call run_layout,eco,$(LAYOUT_DIR)/6_final.log,,taskset -c $(ROUTE_CORES))
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
+
+# GDS
+# The platform has no layout for the macros, so they stay empty cells in the GDS.
+KLAYOUT := klayout
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/stream.py
+	FINAL_DEF=$< FINAL_GDS=$@ $(KLAYOUT) -zz -r flow/stream.py > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_final_gds.log >&2; exit 1; }
+
+# CLOCK REPORT
+CLOCK_REPORT_STAGE ?= 6_final
+clock-report: $(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE).odb
+	$(call run_layout,clock_report,$(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE)_clock.log,CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE))
+	@cat $(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE)_clock.rpt
+
 # PICTURE
 # The viewer needs a display: offscreen drawing stands in for one.
 picture: $(LAYOUT_DIR)/3_place.def
@@ -48,6 +96,12 @@ picture: $(LAYOUT_DIR)/3_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  $(OPENROAD) -gui flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
 	@test -s $(PICTURE)
+
+picture-routed: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(dir $(PICTURE_ROUTED))
+	FINAL_GDS=$< PICTURE_PNG=$(PICTURE_ROUTED) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  $(KLAYOUT) -zz -r flow/picture_routed.py > $(LAYOUT_DIR)/picture_routed.log 2>&1
+	@test -s $(PICTURE_ROUTED)
 
 # FLOORPLAN CHECK
 check-floorplan: $(LAYOUT_DIR)/3_place.def
@@ -76,6 +130,14 @@ check-floorplan-negative: $(LAYOUT_DIR)/3_place.def
 # EARLY SIGN-OFF
 layout-early: $(LAYOUT_DIR)/3_place.def
 	signoff run signoff/$(TOP).toml --early $<
+
+# SIGN-OFF
+# A whole run needs up to 36 GB: nothing else heavy should run beside it.
+signoff-timing: $(LAYOUT_DIR)/6_final.def
+	signoff run signoff/$(TOP).toml --only slack,electrical,clocks --out $(BUILD_DIR)/signoff_timing
+
+signoff-full: $(LAYOUT_DIR)/6_final.gds
+	signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff_full
 
 clean::
 	rm -rf $(LAYOUT_DIR)

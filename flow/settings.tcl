@@ -59,3 +59,20 @@ set scan_band 10.8              ;# height of the bands that order the flops
 set reset_sync_pattern {u_reset_ctrl.u_*.*}   ;# flops inside the crf_reset_sync instances
 set reset_sync_flops 9                         ;# three synchronisers of three flops
 set sync_first_pattern {*.meta*}              ;# first stage of every crf_sync
+
+# CLOCK TREE
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_wire_layer M5         ;# the tree's estimate; the platform's clock wire is 2.7 times as resistive
+set clock_max_skew 50           ;# ps, keeps 30 of the 80 for routing
+set clock_max_slew 65           ;# ps at SS, for 60 at the typical corner
+set trunk_units {u_ingress u_crc32c u_order u_records u_ackpath u_pbuf u_fbuf}
+set unit_gate_cell ICGx4_ASAP7_75t_L
+set register_gate_cell ICGx2_ASAP7_75t_R
+set sram_clock_buffer BUFx4f_ASAP7_75t_L
+set sram_tap_window 10          ;# ps around the arrival of the register branches
+set hold_margin 5               ;# ps at FF
+
+# DETAILED ROUTING
+set route_threads 8
+set filler_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold flavour, to match the implant beside them
+set route_setup_floor -50       ;# ps at SS on global routes, below which detailed routing waits

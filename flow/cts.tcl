@@ -1,0 +1,192 @@
+source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/corners.tcl
+
+read_stage $layout_dir/3_place.odb
+bar_cells
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set block [ord::get_db_block]
+
+# CLOCK WIRES
+set_wire_rc -clock -layer $clock_wire_layer
+
+# SRAM CLOCK PINS
+# The tree builder puts the macros on a tree of their own, well ahead of the flops. Their clock
+# pins are taken off before the tree is built and joined to the register tree afterwards.
+set sram_clocks {}
+foreach macro [macro_instances] {
+  set pin [$macro findITerm clk]
+  lappend sram_clocks $macro [$pin getNet]
+  $pin disconnect
+}
+
+# CLOCK GATES
+# Synthesis leaves every gate at the smallest size. The unit gates drive the trunk's far branches
+# and the register gates a leaf each, so both are enlarged to keep the insertion delay down.
+set database [ord::get_db]
+set unit_gates [lmap unit $trunk_units {string cat $unit .u_clock_gate.u_icg}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
+  if {[$inst getName] in $unit_gates} {
+    $inst swapMaster [$database findMaster $unit_gate_cell]
+  } else {
+    $inst swapMaster [$database findMaster $register_gate_cell]
+  }
+}
+
+# TREE
+clock_tree_synthesis -buf_list $clock_buffers \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+
+# SRAM LEAVES
+# Each macro gets a leaf buffer of its own beside its clock pin. The buffer is fed from the net of
+# its unit's tree that lies nearest the macro among those whose arrival is that of the branches
+# feeding register leaves, so the macro is clocked with the flops. Nets behind a register gate are
+# passed by, because that gate's enable has nothing to do with the macro.
+proc net_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc tree_nets {net} {
+  set nets [list $net]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {[string match ICG* [$master getName]] || [$master isSequential]} continue
+    foreach output [[$load getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend nets {*}[tree_nets [$output getNet]]
+      }
+    }
+  }
+  return $nets
+}
+
+proc feeds_flops {net} {
+  foreach load [$net getITerms] {
+    set master [[$load getInst] getMaster]
+    if {![$load isOutputSignal] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc clock_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 2 $pin }
+  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  return [expr {($early + $late) / 2}]
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+estimate_parasitics -placement
+set dbu [$block getDbUnitsPerMicron]
+foreach {macro gated_net} $sram_clocks {
+  set nets [tree_nets $gated_net]
+  set branch_arrivals {}
+  foreach net $nets {
+    if {$net eq $gated_net || ![feeds_flops $net]} continue
+    set leaf_buffer [[net_driver $net] getInst]
+    foreach input [$leaf_buffer getITerms] {
+      if {[$input isInputSignal]} {
+        lappend branch_arrivals [clock_arrival [pin_of $input]]
+      }
+    }
+  }
+  set target [expr {[tcl::mathop::+ {*}$branch_arrivals] / [llength $branch_arrivals]}]
+
+  set pin [$macro findITerm clk]
+  lassign [$pin getAvgXY] found x y
+  set best ""
+  set best_distance inf
+  foreach net $nets {
+    if {abs([clock_arrival [pin_of [net_driver $net]]] - $target) > $sram_tap_window} continue
+    foreach tap [$net getITerms] {
+      lassign [$tap getAvgXY] found tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  $pin connect $best
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$macro getName]/clk] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name sram_clock -net_name sram_clock
+  puts [format "%s on %s, %.1f um away, branch arrival %.1f ps" [$macro getName] [$best getName] \
+    [expr {double($best_distance) / $dbu}] $target]
+}
+
+# TRUNK RULE
+# Every net from the clock pin to a unit gate is routed at twice the spacing. The width stays at
+# the minimum, because the width tables of M2 to M7 allow only the minimum or five times it, and
+# the router draws a wider rule as a taper.
+create_ndr -name clock_trunk -width *1 -spacing *2
+set trunk_nets {}
+foreach gate $unit_gates {
+  set pin [[$block findInst $gate] findITerm CLK]
+  while {1} {
+    set net [$pin getNet]
+    if {[$net getName] in $trunk_nets} break
+    lappend trunk_nets [$net getName]
+    if {[$net getName] eq "clk"} break
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    set pin ""
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set pin $input
+      }
+    }
+  }
+}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net $net
+}
+puts "trunk: [llength $trunk_nets] nets"
+
+# PROPAGATED CLOCKS
+# Port delays count from the mean arrival once the tree is in, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+
+# REPAIR
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+
+# LEGAL PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# CHECKS
+# The constraints were checked at placement. Behind the tree the timer also lists the unread
+# inputs as unconstrained ends, so check_setup is left to sign-off from here on.
+global_connect
+check_supplies
+check_macros
+
+save_stage 4_cts
+
+# TIMING REPORT
+estimate_parasitics -placement
+report_stage_timing 4_cts
+report_clock_skew
+report_clock_latency
+report_design_area

@@ -58,6 +58,21 @@ endif
 # OWN CHECKS
 include checks/checks.mk
 
+# SIGN-OFF
+# Everything from the RTL to GDS, the whole sign-off run and the own checks on
+# the final layout. Each step runs even when an earlier one fails, and the
+# summary names the file behind every figure and fails unless all passed.
+FINAL_CHECKS := CHECK_NETLIST=$(BUILD_DIR)/layout/6_final.v CHECK_DEF=$(BUILD_DIR)/layout/6_final.def \
+  CHECK_SPEF=$(BUILD_DIR)/layout/6_final.spef
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds picture-routed
+	-signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff_full > $(BUILD_DIR)/signoff_full.log 2>&1
+	-$(MAKE) -k own-checks $(FINAL_CHECKS) > $(BUILD_DIR)/own_checks.log 2>&1
+	-$(MAKE) clock-report > $(BUILD_DIR)/clock_report.log 2>&1
+	python3 checks/figures.py $(BUILD_DIR)
+
 # MODEL
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

@@ -43,3 +43,12 @@ marked; hold is at FF. Area is standard cells and macros.
      - n/a
      - 29,423
      - placement at 8 chains
+   * - first routed layout and whole sign-off
+     - sign-off (25 passed, 4 failed)
+     - +15.5
+     - 0
+     - +8.1
+     - 0
+     - 8 router markers, 0 DRC
+     - 30,333
+     - first routed layout and whole sign-off run

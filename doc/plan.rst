@@ -339,7 +339,9 @@ cells and 13,853 um\ :sup:`2` of macros gives a core of about 310 x 155 um.
 - Each line buffer is a 2 x 2 block of macros. The left column is mirrored
   (pins east) and the right column unmirrored (pins west), facing a 24 um
   channel that holds the buffer's packing, read-slice registers and the
-  macro inputs' hold buffers. Stacked macros abut; halos are 2 um.
+  macro inputs' hold buffers. The two macros of a column stand 2.16 um apart,
+  because abutted the upper macro's lowest pin lies 0.048 um from the lower
+  macro's M4 obstruction and cannot be routed clean. Halos are 2 um.
 - The placement block sits west of centre above a 20 um host strip, its
   channel mouth facing the ``axi_w*`` pins. The forwarding block sits east,
   15 um short of the east edge, with the egress registers in that strip.

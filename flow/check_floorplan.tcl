@@ -75,7 +75,8 @@ expect {abs($utilisation - $utilisation_target) <= $utilisation_tolerance} \
 
 # MACROS
 # Line buffer macros stand in two columns per unit: the west column mirrored,
-# pins east, and the east column unmirrored, pins west. Stacked macros abut.
+# pins east, and the east column unmirrored, pins west. Stacked macros stand
+# the flow's stack gap apart.
 expect {$macro_halo >= $halo_least} "the flow's macro halo is $macro_halo um, under $halo_least um"
 expect {[llength $macros] == 10} "found [llength $macros] macros, not 10"
 foreach unit {u_pbuf u_fbuf} {
@@ -96,7 +97,8 @@ foreach unit {u_pbuf u_fbuf} {
       expect {[$macro getOrient] eq $orientation} "[$macro getName] is [$macro getOrient], not $orientation"
     }
     if {[llength $stack] == 2} {
-      expect {[[[lindex $stack 0] getBBox] yMax] == [[[lindex $stack 1] getBBox] yMin]} "$unit macros at x [um $x] do not abut"
+      set stack_gap [um [expr {[[[lindex $stack 1] getBBox] yMin] - [[[lindex $stack 0] getBBox] yMax]}]]
+      expect {abs($stack_gap - $macro_stack_gap) <= $grid_tolerance} [format "$unit macros at x %.3f um stand %.3f um apart" [um $x] $stack_gap]
     }
     expect {[um [[[lindex $stack 0] getBBox] yMin]] - [um [$core yMin]] >= $host_strip - $grid_tolerance} \
       "$unit macros leave less than the $host_strip um host strip"

@@ -64,11 +64,15 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
+# The two macros of a column stand a gap apart: abutted, the upper macro's
+# lowest rd_out pin lies 0.048 um from the lower macro's M4 obstruction, and
+# the router cannot leave it without a spacing fault.
 proc place_column {names x y orientation} {
+  global macro_stack_gap
   foreach name $names {
     set master [[[ord::get_db_block] findInst $name] getMaster]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation
-    set y [expr {$y + double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    set y [expr {$y + double([$master getHeight]) / [[ord::get_db_block] getDbUnitsPerMicron] + $macro_stack_gap}]
   }
 }
 

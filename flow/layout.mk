@@ -79,8 +79,10 @@ $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb
 # GDS
 # The platform has no layout for the macros, so they stay empty cells in the GDS.
 KLAYOUT := klayout
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/stream.py
-	FINAL_DEF=$< FINAL_GDS=$@ $(KLAYOUT) -zz -r flow/stream.py > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
+# The database, not the DEF, is the prerequisite: the DEF is written by the
+# same stage and has no rule of its own that make would see remade.
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/stream.py
+	FINAL_DEF=$(LAYOUT_DIR)/6_final.def FINAL_GDS=$@ $(KLAYOUT) -zz -r flow/stream.py > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
 	  || { tail -20 $(LAYOUT_DIR)/6_final_gds.log >&2; exit 1; }
 
 # CLOCK REPORT

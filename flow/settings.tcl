@@ -12,6 +12,7 @@ set core_margin_y 1.08          ;# die edge to core, north and south
 set core_margin_x 2.16          ;# twice the north margin, so the die is 2:1 as well
 set macro_halo 2.0
 set macro_grid_y 2.16           ;# common multiple of the row height and the M4 pitch
+set macro_stack_gap 2.16        ;# between the two macros of a column
 set host_strip 20.0             ;# core bottom to the buffer macros
 set east_strip 15.0             ;# forwarding block to the east core edge
 set buffer_channel 24.0         ;# between the two columns of a line buffer

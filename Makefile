@@ -71,6 +71,7 @@ signoff:
 	-signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff_full > $(BUILD_DIR)/signoff_full.log 2>&1
 	-$(MAKE) -k own-checks $(FINAL_CHECKS) > $(BUILD_DIR)/own_checks.log 2>&1
 	-$(MAKE) clock-report > $(BUILD_DIR)/clock_report.log 2>&1
+	-$(MAKE) ir-map > $(BUILD_DIR)/ir_map.log 2>&1
 	python3 checks/figures.py $(BUILD_DIR)
 
 # MODEL

@@ -215,3 +215,13 @@ power-negative: $(POWER_REPORTS)
 
 clean::
 	rm -rf $(CHECK_DIR)
+
+# IR MAP
+# The worst static drop in each 2 um bin, from the sign-off run's pin voltages
+# at the typical corner's 0.70 V supply.
+IR_DIR ?= $(BUILD_DIR)/signoff_full/ir
+IR_PICTURE := doc/images/rotuma_crf_ir.png
+
+.PHONY: ir-map
+ir-map:
+	python3 checks/ir_map.py $(IR_DIR) $(IR_PICTURE) 0.70

@@ -39,7 +39,7 @@ $(CELL_MODELS):
 	cat $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v $(CELL_MODEL_DIR)/empty.v > $@.new
 	for flavour in L SL; do \
 	  sed -n "/^module /,/^endmodule/{s/_ASAP7_75t_R\b/_ASAP7_75t_$$flavour/g;p}" \
-	    $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v >> $@.new; \
+	    $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v $(CELL_MODEL_DIR)/empty.v >> $@.new; \
 	done
 	mv $@.new $@
 

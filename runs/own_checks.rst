@@ -275,3 +275,66 @@ two checks were run on it:
    static figures: PASS
 
 The power figures above were not run again on that netlist.
+
+On the routed layout
+--------------------
+
+The checks ran again on the routed netlist, layout and parasitics of the flow
+of commit f629a32 (``make -k own-checks CHECK_NETLIST=build/layout/6_final.v
+CHECK_DEF=build/layout/6_final.def CHECK_SPEF=build/layout/6_final.spef``).
+The first attempt stopped on the LVT filler cells, which had no model; the
+cell models now cover every flavour of the empty cells too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+     - result
+   * - scan shift, 16 chains
+     - every chain shifts, no bit wrong or unknown
+     - every chain
+     - pass
+   * - unknown control outputs after power-up (RTL, synthesized netlist)
+     - 14 of 14 known for 400 cycles
+     - all known
+     - pass
+   * - SLVT share of cells
+     - 0.32% (335 of 103,916)
+     - at most 25%
+     - pass
+   * - flops behind a clock gate
+     - 99.85% (21,765 of 21,797)
+     - at least 85%
+     - pass
+   * - register-level gates below a unit gate
+     - 3,400 of 3,400
+     - all
+     - pass
+   * - utilisation
+     - 50.41%
+     - at most 50%
+     - fail
+   * - standard-cell power, full load
+     - 46.43 mW
+     - 
+     - 
+   * - standard-cell power at idle, share of full load
+     - 1.4% (0.668 mW)
+     - at most 15%
+     - pass
+   * - standard-cell power at 25% load, share of full load
+     - 27.0% (12.55 mW)
+     - at most 40%
+     - pass
+   * - SRAM macros enabled while idle
+     - 0 of 10
+     - none
+     - pass
+
+The utilisation miss is the clock tree and the repair and hold buffers on an
+outline sized from the synthesized netlist; see the RTL freeze record. The
+power figures use the typical corner, the routed netlist's parasitics and
+activity from gate-level runs of the bench, with the macros left out of the
+shares because their views are typical only.

@@ -52,3 +52,12 @@ marked; hold is at FF. Area is standard cells and macros.
      - 8 router markers, 0 DRC
      - 30,333
      - first routed layout and whole sign-off run
+   * - whole sign-off on the frozen RTL
+     - sign-off (PASS, 29 checks)
+     - +3.9
+     - 0
+     - +7.3
+     - 0
+     - 0 router markers, 0 DRC
+     - 30,197
+     - whole sign-off run on the frozen RTL

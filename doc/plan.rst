@@ -321,9 +321,15 @@ Floorplan
 ---------
 
 The data flows west to east, so the long axis of the 2:1 outline runs west to
-east. The outline is sized from the trial netlist's cell area at 47%
-utilisation. The plan's first estimate of 8,000 to 10,000 um\ :sup:`2` of
-cells and 13,853 um\ :sup:`2` of macros gives a core of about 310 x 155 um.
+east. The outline is sized from the synthesized netlist's cell area at 47%
+utilisation, with flops counted at the size of their scan twins. The first
+estimate of 8,000 to 10,000 um\ :sup:`2` of cells gave a core of about
+310 x 155 um. The 8-chain netlist has 14,291 um\ :sup:`2` of cells, and with
+the macros' 13,853 um\ :sup:`2` that is 28,144 um\ :sup:`2`; at 47% the core
+is 59,906 um\ :sup:`2`, which on the site grid at 2:1 is 346.14 x 173.07 um.
+The clock tree and the repair and hold buffers add about 2,050 um\ :sup:`2`,
+so the routed layout fills 50.4% of that core, and an outline at 47% of the
+routed area would be 358.5 x 179.2 um.
 
 .. code-block:: text
 

@@ -58,9 +58,11 @@ Units
      - ``crf_sram_64x256``, ``crf_sram_256x64``, ``crf_clock_gate``,
        ``crf_sync``, ``crf_reset_sync``
 
-``CHAIN_COUNT`` sizes the block. It is 16 as planned, and may be set from 8 to
-32 after the first synthesis with throughput unchanged. Each chain context is
-worth about 500 cells.
+``CHAIN_COUNT`` sizes the block. It was planned at 16 and may be set from 8 to
+32 with throughput unchanged. The first synthesis measured about 930 cells a
+chain context, against the 500 planned, and about 75,000 cells that do not
+depend on the count, so ``CHAIN_COUNT`` is 8, the nearest the range comes to
+the planned 50,000 cells.
 
 Front-end pipeline
 ------------------

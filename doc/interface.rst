@@ -73,7 +73,7 @@ enables within its budget.
    * - ``ack_in_tready``
      - out
      - 1
-     - ready, high whenever the core is out of reset
+     - ready, paced with ``axi_bready`` (see Relay pacing)
    * - ``fwd_tdata``
      - out
      - 512
@@ -125,8 +125,8 @@ enables within its budget.
    * - ``axi_bvalid`` / ``axi_bready``
      - in / out
      - 1
-     - response handshake; ``axi_bready`` is high whenever the core is out
-       of reset, and during a drain
+     - response handshake; ``axi_bready`` is paced with ``ack_in_tready``
+       (see Relay pacing), and high during a drain
    * - ``cpl_tdata``
      - out
      - 128
@@ -361,6 +361,12 @@ and the chain stops. Its age counts ticks seen after its last response, so
 it retires on the fourth tick after that response. The tick counter starts
 from zero at the core reset and at every write of ``TICK_PERIOD``.
 
+A timed-out record is not picked for retirement while a record that a write
+response or an acknowledgment made ready is waiting to be picked, or while
+either port has taken a transfer that is still on its way to the record flags.
+Timeouts therefore never delay a relay, and they retire in the gaps between
+relays, at most one every three cycles.
+
 A stop for a write error or a timeout lands when the record retires, so
 headers of the chain accepted before then stand. A corrupt frame that also
 gets a write error completes with status digest error. With ``TICK_PERIOD`` at
@@ -392,6 +398,27 @@ and the epoch covers acknowledgments from before a core reset.
 A write response for a chain that has no record owed a response is dropped
 and counted in ``STRAY_RESPONSES``. A response that comes before its AW is
 accepted is a fabric fault and is taken as the chain's next.
+
+Relay pacing
+------------
+
+Records retire one a cycle, while a write response and an acknowledgment can
+make two records ready in one cycle. To hold every relay within its bound, the
+unit paces the two inputs that make records ready. Outside a core reset and
+its drain, ``axi_bready`` and ``ack_in_tready`` are equal, and:
+
+- after each edge at which either port takes a transfer, both are low for at
+  least the next three cycles, so at most one write response and one
+  acknowledgment are between the ports and the picker at a time;
+- they rise only when no record made ready by an earlier transfer is still
+  waiting to be picked;
+- with ``ack_out_tready`` and ``cpl_tready`` high, they are high again no
+  later than the fifth cycle after a take.
+
+Each port thus takes at most one transfer every four cycles. A 4 KB write
+needs one response and one acknowledgment every 65 cycles. Frames of one to
+three beats, sent back to back for longer than the fabric and the records can
+absorb, are slowed to about one every four cycles by this pacing.
 
 Record shares
 -------------
@@ -425,7 +452,18 @@ Where requests meet
    * - write response and acknowledgment for the same record in one cycle
      - both are taken; the record becomes ready exactly once
    * - two records become ready in one cycle
-     - both retire, one a cycle, in index order from the picker's position
+     - both retire, one a cycle; the order is free
+   * - write response or acknowledgment offered within three cycles of a
+       take on either port
+     - waits with ready low (relay pacing)
+   * - timeout tick while relays are pending
+     - the timed-out records retire after the pending relays
+   * - write to a chain's ``CTRL`` setting ``enable`` or ``active`` after a
+       full reset, before any write to ``EPOCH``
+     - ends with PSLVERR and has no effect
+   * - write to ``EPOCH`` while records are allocated
+     - taken; acknowledgments of those records then carry the old epoch and
+       are dropped as stale
    * - acknowledgment for a record in the cycle it retires or is freed
      - dropped and counted as stale
    * - write response for the last record of a chain's response list in the
@@ -529,9 +567,16 @@ Full reset (both): everything starts from its reset state, the drain and the
 epoch (0) included. Leaving a full reset does not advance the epoch, so
 ``STATUS`` reads 0x00010000 after it. An AXI4 transfer in progress is cut, so
 the host fabric must be reset with the block. The epoch and the generations
-start again from 0, so the chain's neighbours must be reset too, or be idle
-with no acknowledgment in flight. The two resets may overlap only for a full
-reset: any overlap longer than three ``clk`` cycles can act as one.
+start again from 0, while the successor, a node across the network, is
+normally not reset and may still send acknowledgments for frames from before
+the reset. The unit therefore refuses to enable a chain after a full reset
+until software has written ``EPOCH``: a write to a chain's ``CTRL`` that sets
+``enable`` or ``active`` ends with PSLVERR and has no effect until then.
+Software keeps the last epoch it used and writes the next one (modulo 256), so
+every acknowledgment from before the reset carries another epoch and is
+dropped as stale. A core reset alone keeps the written mark. The two resets
+may overlap only for a full reset: any overlap longer than three ``clk``
+cycles can act as one.
 
 An access is accepted from the first cycle after each reset ends. The stream
 readies rise within six ``clk`` edges of ``rst_n`` rising when no drain is
@@ -565,7 +610,8 @@ and are cleared by the core reset. A read-only field ignores writes.
      - ``STATUS``
      - RO
      - 0x00010000 at epoch 0
-     - bits 7:0 epoch, bits 16:8 free records
+     - bits 7:0 epoch, bits 16:8 free records, bit 17 epoch written since
+       the full reset
    * - 0x008
      - ``TICK_PERIOD``
      - RW
@@ -596,6 +642,12 @@ and are cleared by the core reset. A read-only field ignores writes.
      - RO
      - 0
      - completions sent
+   * - 0x020
+     - ``EPOCH``
+     - RW
+     - 0
+     - bits 7:0 epoch; a write sets the epoch and the written mark (STATUS
+       bit 17); reads the current epoch
 
 Chain ``c`` (0 to ``CHAIN_COUNT`` - 1) has eight registers at
 ``0x100 + 0x20 * c`` and a share register at ``0x600 + 4 * c``.
@@ -711,12 +763,11 @@ bound. The line is written again when its second beat comes.
 Ack relay latency is counted from the edge at which the later of the record's
 last write response and the successor's acknowledgment is taken at the port,
 to the edge at which ``ack_out_tvalid`` is first high. With ``ack_out_tready``
-and ``cpl_tready`` high it is 5 cycles for a record that becomes ready alone
-and at most 6 for the second of two that become ready in one cycle, which is
-the most that a response and an acknowledgment can make ready together. Each
-further record that is ready ahead of it in the picker adds one cycle, as when
-a timeout tick readies several records at once. The order among records that
-are ready together is free.
+and ``cpl_tready`` high it is at most 6 cycles for every record, in every
+pattern of arrivals and timeouts: 5 for a record that becomes ready alone and
+6 for the second of two that become ready in one cycle. Relay pacing keeps any
+third record out of the picker until both have gone, and timed-out records
+wait for relays. The order among records that are ready together is free.
 
 .. list-table:: Ack relay, event taken at E0
    :header-rows: 1

@@ -86,3 +86,10 @@ max = 10.0
 [[goal]]
 figure = "bench_ack_relay_cycles"
 max = 6.0
+
+# OUTLINE
+# A 2:1 core at 47% utilisation of the frozen design's routed cells and macros (30,197 um2),
+# with the die margins of the floorplan, comes to 65,807 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 66000.0

@@ -18,7 +18,8 @@ BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("d
 # LIMITS
 SLVT_SHARE_MAX := 25
 GATED_SHARE_MIN := 85
-UTILISATION_MAX := 50           # the 47% outline and the 3 points that the floorplan check allows
+UTILISATION_TARGET := 47
+UTILISATION_TOLERANCE := 1      # points, on the routed layout
 IDLE_SHARE_MAX := 15
 PARTIAL_SHARE_MAX := 40
 
@@ -107,12 +108,13 @@ reset-xcheck-negative: $(CELL_MODELS)
 
 # STATIC FIGURES
 FIGURES_DIR := $(CHECK_DIR)/static_figures
-static_figures = FIGURES_DEF=$(1) SLVT_SHARE_MAX=$(2) GATED_SHARE_MIN=$(3) UTILISATION_MAX=$(4) \
+static_figures = FIGURES_DEF=$(1) SLVT_SHARE_MAX=$(2) GATED_SHARE_MIN=$(3) UTILISATION_TARGET=$(4) \
+  UTILISATION_TOLERANCE=$(5) \
   $(OPENROAD) -exit -no_init checks/static_figures.tcl
 
 static-figures: $(CHECK_DEF)
 	@mkdir -p $(FIGURES_DIR)
-	@$(call static_figures,$<,$(SLVT_SHARE_MAX),$(GATED_SHARE_MIN),$(UTILISATION_MAX)) > $(FIGURES_DIR)/run.log 2>&1; \
+	@$(call static_figures,$<,$(SLVT_SHARE_MAX),$(GATED_SHARE_MIN),$(UTILISATION_TARGET),$(UTILISATION_TOLERANCE)) > $(FIGURES_DIR)/run.log 2>&1; \
 	  status=$$?; sed -n '/^cells /,$$p' $(FIGURES_DIR)/run.log; \
 	  if [ $$status -ne 0 ] || ! grep -q '^static figures: PASS' $(FIGURES_DIR)/run.log; then \
 	    echo "static figures: failed, see $(FIGURES_DIR)/run.log" >&2; exit 1; \
@@ -130,17 +132,17 @@ expect_failure = if $(1) > $(FIGURES_DIR)/$(2).log 2>&1; then \
 
 static-figures-negative: $(CHECK_DEF)
 	@mkdir -p $(FIGURES_DIR)
-	@$(call static_figures,$<,100,0,100) > $(FIGURES_DIR)/loose.log 2>&1; \
+	@$(call static_figures,$<,100,0,50,100) > $(FIGURES_DIR)/loose.log 2>&1; \
 	  grep -q '^figure utilisation_pct' $(FIGURES_DIR)/loose.log \
 	    || { echo "static figures: no figures, see $(FIGURES_DIR)/loose.log" >&2; exit 1; }
 	@slvt=$(call measured,slvt_share_pct); gated=$(call measured,gated_flops_pct); \
 	  utilisation=$(call measured,utilisation_pct); \
-	  $(call expect_failure,$(call static_figures,$<,$$(awk "BEGIN{print $$slvt - 0.01}"),0,100),slvt,SLVT share); \
-	  $(call expect_failure,$(call static_figures,$<,100,$$(awk "BEGIN{print $$gated + 0.01}"),100),gated,of flops are gated); \
-	  $(call expect_failure,$(call static_figures,$<,100,0,$$(awk "BEGIN{print $$utilisation - 0.01}")),utilisation,utilisation .* is over)
+	  $(call expect_failure,$(call static_figures,$<,$$(awk "BEGIN{print $$slvt - 0.01}"),0,50,100),slvt,SLVT share); \
+	  $(call expect_failure,$(call static_figures,$<,100,$$(awk "BEGIN{print $$gated + 0.01}"),50,100),gated,of flops are gated); \
+	  $(call expect_failure,$(call static_figures,$<,100,0,$$(awk "BEGIN{print $$utilisation - $(UTILISATION_TOLERANCE) - 0.01}"),$(UTILISATION_TOLERANCE)),utilisation,utilisation .* is not within)
 	UNGATE_DEF=$< UNGATE_OUTPUT=$(FIGURES_DIR)/ungated.def $(OPENROAD) -exit -no_init checks/ungate_clock.tcl \
 	  > $(FIGURES_DIR)/ungate.log 2>&1 || { tail -5 $(FIGURES_DIR)/ungate.log >&2; exit 1; }
-	@$(call expect_failure,$(call static_figures,$(FIGURES_DIR)/ungated.def,100,0,100),ungated,below no unit gate)
+	@$(call expect_failure,$(call static_figures,$(FIGURES_DIR)/ungated.def,100,0,50,100),ungated,below no unit gate)
 	@before=$$(awk '/^figure register_gates_below_unit_gates /{print $$3}' $(FIGURES_DIR)/loose.log); \
 	  after=$$(awk '/^figure register_gates_below_unit_gates /{print $$3}' $(FIGURES_DIR)/ungated.log); \
 	  if [ "$$after" != "$$((before - 1))" ]; then \

@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set slvt_share_max $::env(SLVT_SHARE_MAX)
 set gated_share_min $::env(GATED_SHARE_MIN)
-set utilisation_max $::env(UTILISATION_MAX)
+set utilisation_target $::env(UTILISATION_TARGET)
+set utilisation_tolerance $::env(UTILISATION_TOLERANCE)
 set unit_gate_pattern {*.u_icg}
 
 # CELL CLASSES
@@ -107,9 +108,10 @@ puts [format "figure register_gates_below_unit_gates %d of %d" \
 if {[llength $orphans]} {
   lappend faults "[llength $orphans] register-level gates are below no unit gate, by unit: $orphan_units"
 }
-puts [format "figure utilisation_pct %.2f max %s" $utilisation $utilisation_max]
-if {$utilisation > $utilisation_max} {
-  lappend faults [format "utilisation %.2f%% is over %s%%" $utilisation $utilisation_max]
+puts [format "figure utilisation_pct %.2f target %s within %s" $utilisation $utilisation_target $utilisation_tolerance]
+if {abs($utilisation - $utilisation_target) > $utilisation_tolerance} {
+  lappend faults [format "utilisation %.2f%% is not within %s points of %s%%" \
+    $utilisation $utilisation_tolerance $utilisation_target]
 }
 
 if {[llength $faults]} {

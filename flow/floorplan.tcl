@@ -32,16 +32,26 @@ foreach library [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $target_utilisation}]
+# The core is sized for the routed area, which the clock tree, repair and port buffers make larger
+# than the synthesized one. The die goal caps it, and the margins keep the die at the core's shape.
+set routed_area [expr {$cell_area * $routed_growth + $macro_area}]
+set core_area [expr {$routed_area / $target_utilisation}]
 set rows [expr {round(sqrt($core_area / $aspect_ratio) / $row_height)}]
+set rows_max [expr {int((sqrt($die_area_max / $aspect_ratio) - 2 * $core_margin_y) / $row_height)}]
+set rows [expr {min($rows, $rows_max)}]
 set sites [expr {round($aspect_ratio * $rows * $row_height / $site_width)}]
+while {($sites * $site_width + 2 * $core_margin_x) * ($rows * $row_height + 2 * $core_margin_y) > $die_area_max} {
+  incr sites -1
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
-puts [format "cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilisation %.2f%%" \
-  $cell_area $macro_area $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "cells %.1f um2, macros %.1f um2, expected routed %.1f um2" $cell_area $macro_area $routed_area]
+puts [format "core %.3f x %.3f um, die %.1f um2, utilisation %.2f%% synthesized, %.2f%% expected routed" \
+  $core_width $core_height [expr {$die_width * $die_height}] \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * $routed_area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_width $die_height] \

@@ -7,6 +7,8 @@ set threshold_flavours {R L SL}
 
 # FLOORPLAN
 set target_utilisation 0.47
+set routed_growth 1.144         ;# routed over synthesized standard-cell area, scan twins counted
+set die_area_max 66000.0        ;# um2, the outline goal
 set aspect_ratio 2.0            ;# core width over core height
 set core_margin_y 1.08          ;# die edge to core, north and south
 set core_margin_x 2.16          ;# twice the north margin, so the die is 2:1 as well

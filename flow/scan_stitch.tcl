@@ -74,15 +74,28 @@ proc first_stage {inst} {
     return 1
   }
   set net [[$inst findITerm D] getNet]
-  if {$net eq "NULL"} {
-    return 0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    if {[info exists domain($source)]} {
+      return [expr {$domain($source) ne $domain($inst)}]
+    }
+    # Buffers that placement put on the wire are passed through.
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return 0
+    }
+    set net [[lindex $inputs 0] getNet]
   }
-  set driver [driver_of $net]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  set source [$driver getInst]
-  return [expr {[info exists domain($source)] && $domain($source) ne $domain($inst)}]
+  return 0
 }
 
 # ORDER BY LOCATION

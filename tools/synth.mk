@@ -30,7 +30,7 @@ define run_synthesis
 	@start=$$(date +%s); \
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(1) SYNTH_PLATFORM=$(SYNTH_PLATFORM) SYNTH_THREADS=$(THREADS) \
 	SYNTH_LIBERTY="$(strip $(SYNTH_LIBERTY))" SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(SDC_FILE) \
-	SYNTH_PARAMETERS="$(2)" SIGNOFF_MODE=func \
+	SYNTH_PARAMETERS="$(2)" SIGNOFF_MODE=func $(3) \
 	  $(SYNTH_TOOL) $(SYNTH_SCRIPT) > $(1)/synth.log 2>&1 \
 	  || { grep -E 'ERROR|FLOW-04' $(1)/synth.log >&2; exit 1; }; \
 	echo "wall_s $$(( $$(date +%s) - start ))" >> $(1)/summary.txt
@@ -58,5 +58,17 @@ $(BUILD_DIR)/syn_chains/%/inputs.sha256: FORCE
 $(BUILD_DIR)/syn_chains/%/$(TOP).v: $(BUILD_DIR)/syn_chains/%/inputs.sha256
 	$(call run_synthesis,$(@D),CHAIN_COUNT=$*)
 
+# CELLS BY UNIT
+# The units are kept as modules only to count their cells; the flat netlist above is the one laid out.
+SYNTH_UNIT_MODULES := crf_ingress crf_crc32c crf_order crf_records crf_ackpath crf_fbuf crf_pbuf \
+  crf_apb crf_regs crf_reset_ctrl
+SYNTH_UNITS_DIR := $(BUILD_DIR)/syn_units
+
+$(SYNTH_UNITS_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(SYNTH_INPUTS),units $(SYNTH_UNIT_MODULES) $(SYNTH_LIBERTY))
+
+$(SYNTH_UNITS_DIR)/$(TOP).v: $(SYNTH_UNITS_DIR)/inputs.sha256
+	$(call run_synthesis,$(@D),$(SYNTH_PARAMETERS),SYNTH_UNITS="$(SYNTH_UNIT_MODULES)")
+
 clean::
-	rm -rf $(SYNTH_DIR) $(BUILD_DIR)/syn_chains
+	rm -rf $(SYNTH_DIR) $(BUILD_DIR)/syn_chains $(SYNTH_UNITS_DIR)

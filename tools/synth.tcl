@@ -34,6 +34,10 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
         lappend parameters -parameter $assignment
     }
 }
+# A build that keeps the units as modules serves only to count cells by unit.
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
+    set_keep_hierarchy -ports {*}$::env(SYNTH_UNITS)
+}
 read_rtl -top $top {*}$parameters {*}$::env(SYNTH_RTL)
 set_reset_inputs {rst_n apb_rst_n}
 
@@ -72,6 +76,9 @@ write_register_record $out/registers.tsv
 # REPORTS
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cell_usage.txt
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS) ne ""} {
+    report_cell_usage > $out/cell_usage_by_unit.txt
+}
 report_checks -path_count 20 > $out/paths.txt
 report_estimate > $out/estimate.txt
 report_check_types -violators > $out/electrical.txt

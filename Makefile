@@ -29,11 +29,13 @@ include tools/synth.mk
 include $(filter-out tools/synth.mk,$(sort $(wildcard tools/*.mk)))
 
 # TARGETS
-.PHONY: synth synth-chains equiv equiv-layout bench model clean
+.PHONY: synth synth-chains synth-units equiv equiv-layout bench model clean
 
 synth: $(SYNTH_NETLIST)
 
 synth-chains: $(CHAIN_TRIAL_NETLISTS)
+
+synth-units: $(SYNTH_UNITS_DIR)/$(TOP).v
 
 equiv: $(EQUIV_PASSED)
 

@@ -29,7 +29,7 @@ module crf_ingress #(
   input  logic                   lookup_enable,
   input  logic                   lookup_tail,
   input  logic [15:0]            lookup_successor,
-  input  logic [47:6]            lookup_base,
+  input  logic [41:0]            lookup_base,
   output logic [CHAIN_COUNT-1:0] match_select,
   output logic [31:0]            match_sequence,
   input  logic                   sequence_match,
@@ -279,7 +279,7 @@ module crf_ingress #(
   logic         stage2_enable;
   logic         stage2_tail;
   logic [15:0]  stage2_successor;
-  logic [47:6]  stage2_base;
+  logic [41:0]  stage2_base;     // line address
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin

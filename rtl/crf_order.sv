@@ -11,7 +11,7 @@ module crf_order #(
   output logic                   lookup_enable,
   output logic                   lookup_tail,
   output logic [15:0]            lookup_successor,
-  output logic [47:6]            lookup_base,
+  output logic [41:0]            lookup_base,     // line address, byte address >> 6
 
   // STAGE 2 SEQUENCE MATCH
   input  logic [CHAIN_COUNT-1:0] match_select,
@@ -50,7 +50,7 @@ module crf_order #(
   logic [1:0]             cause [CHAIN_COUNT];
   logic [31:0]            expected [CHAIN_COUNT];
   logic [15:0]            successor [CHAIN_COUNT];
-  logic [47:6]            base [CHAIN_COUNT];
+  logic [41:0]            base [CHAIN_COUNT];
   logic [31:0]            accepted [CHAIN_COUNT];
   logic [31:0]            discarded [CHAIN_COUNT];
   logic [31:0]            digest_errors [CHAIN_COUNT];
@@ -185,10 +185,10 @@ module crf_order #(
         end
 
         if (selected & (register_field == 3'd3)) begin
-          base[c][31:6] <= (base[c][31:6] & ~byte_mask[31:6]) | (reg_wdata[31:6] & byte_mask[31:6]);
+          base[c][25:0] <= (base[c][25:0] & ~byte_mask[31:6]) | (reg_wdata[31:6] & byte_mask[31:6]);
         end
         if (selected & (register_field == 3'd4)) begin
-          base[c][47:32] <= (base[c][47:32] & ~byte_mask[15:0]) | (reg_wdata[15:0] & byte_mask[15:0]);
+          base[c][41:26] <= (base[c][41:26] & ~byte_mask[15:0]) | (reg_wdata[15:0] & byte_mask[15:0]);
         end
       end
     end
@@ -278,8 +278,8 @@ module crf_order #(
           3'd0: read_value = {26'd0, cause[c], 1'b0, active[c], tail[c], enable[c]};
           3'd1: read_value = expected[c];
           3'd2: read_value = {16'd0, successor[c]};
-          3'd3: read_value = {base[c][31:6], 6'd0};
-          3'd4: read_value = {16'd0, base[c][47:32]};
+          3'd3: read_value = {base[c][25:0], 6'd0};
+          3'd4: read_value = {16'd0, base[c][41:26]};
           3'd5: read_value = accepted[c];
           3'd6: read_value = discarded[c];
           default: read_value = digest_errors[c];

@@ -131,7 +131,7 @@ module rotuma_crf #(
     logic                   lookup_enable;
     logic                   lookup_tail;
     logic [15:0]            lookup_successor;
-    logic [47:6]            lookup_base;
+    logic [41:0]            lookup_base;
     logic [CHAIN_COUNT-1:0] match_select;
     logic [31:0]            match_sequence;
     logic                   sequence_match;

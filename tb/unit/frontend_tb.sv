@@ -34,7 +34,7 @@ module frontend_tb;
   logic                   lookup_enable;
   logic                   lookup_tail;
   logic [15:0]            lookup_successor;
-  logic [47:6]            lookup_base;
+  logic [41:0]            lookup_base;
   logic [CHAIN_COUNT-1:0] match_select;
   logic [31:0]            match_sequence;
   logic                   sequence_match;

@@ -20,6 +20,8 @@ module crf_regs #(
     output logic        response_error,
 
     // REGISTER BUS
+    output logic        epoch_write,
+    output logic [7:0]  epoch_value,
     output logic        reg_valid,
     output logic        reg_write,
     output logic [11:0] reg_addr,
@@ -45,6 +47,9 @@ module crf_regs #(
     logic        busy;
     logic        capture;
     logic        in_map;
+    logic        control_write;  // chain CTRL write that sets enable or active
+    logic        refused;
+    logic        epoch_marked;   // EPOCH written since the full reset
     logic [11:2] word_addr;
     logic [31:0] own_rdata;
     logic        reset_copy;
@@ -93,7 +98,7 @@ module crf_regs #(
     // ADDRESS MAP
     always_comb begin
         in_map = 1'b0;
-        if (reg_addr < 12'h020) begin
+        if (reg_addr <= 12'h020) begin
             in_map = 1'b1;
         end
         if (reg_addr >= CHAIN_BASE && reg_addr < CHAIN_END) begin
@@ -104,6 +109,14 @@ module crf_regs #(
         end
     end
 
+    // CHAINS LOCKED UNTIL EPOCH WRITE
+    // After a full reset the epoch and the generations start again from 0,
+    // while the successor may still hold acknowledgments from before it. No
+    // chain starts until software has set a fresh epoch.
+    assign control_write = reg_write & reg_addr >= CHAIN_BASE & reg_addr < CHAIN_END & reg_addr[4:0] == 5'd0
+                         & reg_wstrb[0] & (reg_wdata[0] | reg_wdata[2]);
+    assign refused = control_write & ~epoch_marked;
+
     // ACCESS STEPS
     always_ff @(posedge gated_clk) begin
         if (full_reset) begin
@@ -113,7 +126,7 @@ module crf_regs #(
             read_step   <= 1'b0;
         end else begin
             decode_step <= capture;
-            reg_valid   <= decode_step & in_map & ~core_reset;
+            reg_valid   <= decode_step & in_map & ~refused & ~core_reset;
             bus_step    <= decode_step;
             read_step   <= bus_step;
         end
@@ -122,9 +135,23 @@ module crf_regs #(
     // An access that meets the core reset in any of its cycles ends in error.
     always_ff @(posedge gated_clk) begin
         if (decode_step) begin
-            rejected <= ~in_map | core_reset;
+            rejected <= ~in_map | refused | core_reset;
         end else if (bus_step) begin
             rejected <= rejected | core_reset;
+        end
+    end
+
+    // EPOCH
+    // The write goes to the epoch flop of the reset control. It is held back
+    // in a cycle of core reset, as the access then ends in error.
+    assign epoch_write = reg_valid & reg_write & reg_addr == 12'h020 & reg_wstrb[0] & ~core_reset;
+    assign epoch_value = reg_wdata[7:0];
+
+    always_ff @(posedge gated_clk) begin
+        if (full_reset) begin
+            epoch_marked <= 1'b0;
+        end else if (epoch_write) begin
+            epoch_marked <= 1'b1;
         end
     end
 
@@ -132,8 +159,9 @@ module crf_regs #(
     always_comb begin
         case (reg_addr)
             12'h000: own_rdata = BLOCK_ID;
-            12'h004: own_rdata = {15'd0, free_count, epoch};
+            12'h004: own_rdata = {14'd0, epoch_marked, free_count, epoch};
             12'h00C: own_rdata = 32'(CHAIN_COUNT);
+            12'h020: own_rdata = {24'd0, epoch};
             default: own_rdata = 32'd0;
         endcase
     end

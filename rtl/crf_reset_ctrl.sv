@@ -6,6 +6,8 @@ module crf_reset_ctrl (
     input  logic       apb_rst_n,
     input  logic       scan_mode,
     input  logic       drain_busy,
+    input  logic       epoch_write,
+    input  logic [7:0] epoch_value,
     output logic       core_reset,
     output logic       full_reset,
     output logic       apb_reset,
@@ -62,10 +64,13 @@ module crf_reset_ctrl (
         end
     end
 
-    // The exit from a full reset leaves the epoch at 0.
+    // The exit from a full reset leaves the epoch at 0. A write comes only
+    // outside the core reset, so it never meets the advance.
     always_ff @(posedge clk) begin
         if (full_reset) begin
             epoch <= 8'd0;
+        end else if (epoch_write) begin
+            epoch <= epoch_value;
         end else if (core_leaving && !full_seen) begin
             epoch <= epoch + 8'd1;
         end

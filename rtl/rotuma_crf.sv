@@ -81,6 +81,8 @@ module rotuma_crf #(
     logic       apb_reset;
     logic       port_run;
     logic [7:0] epoch;
+    logic       epoch_write;
+    logic [7:0] epoch_value;
     logic       drain_busy;
 
     // STREAM OUTPUTS BEFORE THE GATE
@@ -424,17 +426,19 @@ module rotuma_crf #(
 
     // CONTROL
     crf_reset_ctrl u_reset_ctrl (
-        .clk        (clk),
-        .apb_clk    (apb_clk),
-        .rst_n      (rst_n),
-        .apb_rst_n  (apb_rst_n),
-        .scan_mode  (scan_mode),
-        .drain_busy (drain_busy),
-        .core_reset (core_reset),
-        .full_reset (full_reset),
-        .apb_reset  (apb_reset),
-        .port_run   (port_run),
-        .epoch      (epoch)
+        .clk         (clk),
+        .apb_clk     (apb_clk),
+        .rst_n       (rst_n),
+        .apb_rst_n   (apb_rst_n),
+        .scan_mode   (scan_mode),
+        .drain_busy  (drain_busy),
+        .epoch_write (epoch_write),
+        .epoch_value (epoch_value),
+        .core_reset  (core_reset),
+        .full_reset  (full_reset),
+        .apb_reset   (apb_reset),
+        .port_run    (port_run),
+        .epoch       (epoch)
     );
 
     crf_apb u_apb (
@@ -475,6 +479,8 @@ module rotuma_crf #(
         .core_ack       (core_ack),
         .response_rdata (response_rdata),
         .response_error (response_error),
+        .epoch_write    (epoch_write),
+        .epoch_value    (epoch_value),
         .reg_valid      (reg_valid),
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),

@@ -29,6 +29,8 @@ module control_tb;
     logic        apb_reset;
     logic        port_run;
     logic [7:0]  epoch;
+    logic        epoch_write;
+    logic [7:0]  epoch_value;
     logic [8:0]  free_count = 9'd256;
 
     logic        apb_request;
@@ -61,12 +63,14 @@ module control_tb;
         .rst_n      (rst_n),
         .apb_rst_n  (apb_rst_n),
         .scan_mode  (scan_mode),
-        .drain_busy (drain_busy),
-        .core_reset (core_reset),
-        .full_reset (full_reset),
-        .apb_reset  (apb_reset),
-        .port_run   (port_run),
-        .epoch      (epoch)
+        .drain_busy  (drain_busy),
+        .epoch_write (epoch_write),
+        .epoch_value (epoch_value),
+        .core_reset  (core_reset),
+        .full_reset  (full_reset),
+        .apb_reset   (apb_reset),
+        .port_run    (port_run),
+        .epoch       (epoch)
     );
 
     crf_apb u_apb (
@@ -106,6 +110,8 @@ module control_tb;
         .core_ack       (core_ack),
         .response_rdata (response_rdata),
         .response_error (response_error),
+        .epoch_write    (epoch_write),
+        .epoch_value    (epoch_value),
         .reg_valid      (reg_valid),
         .reg_write      (reg_write),
         .reg_addr       (reg_addr),
@@ -262,7 +268,8 @@ module control_tb;
         expect_read(12'h004, 32'h00010000, 1'b0);
         expect_read(12'h00C, CHAIN_COUNT, 1'b0);
         expect_read(12'h003, 32'h43524601, 1'b0);
-        expect_read(12'h020, 32'h0, 1'b1);
+        expect_read(12'h020, 32'h0, 1'b0);
+        expect_read(12'h024, 32'h0, 1'b1);
         expect_read(12'h100 + 12'(32 * CHAIN_COUNT), 32'h0, 1'b1);
         expect_read(12'h600 + 12'(4 * CHAIN_COUNT), 32'h0, 1'b1);
         expect_read(12'hFFC, 32'h0, 1'b1);
@@ -271,20 +278,40 @@ module control_tb;
         expect_write(12'h008, 32'h11223344, 4'hF, 1'b0);
         expect_write(12'h008, 32'hAABBCCDD, 4'h5, 1'b0);
         expect_read(12'h008, 32'h11BB33DD, 1'b0);
+
+        // Chains stay off until EPOCH is written after the full reset.
+        bus_strobes = 0;
+        expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000007, 4'hF, 1'b1);
+        expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000001, 4'h1, 1'b1);
+        expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000004, 4'h1, 1'b1);
+        check(bus_strobes == 0, "refused CTRL write reached the register bus");
+        expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000002, 4'hF, 1'b0);
+        expect_read(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000002, 1'b0);
+        expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000005, 4'hE, 1'b0);
+        expect_read(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000002, 1'b0);
+        expect_write(12'h020, 32'hFFFFFF37, 4'hE, 1'b0);
+        expect_read(12'h004, 32'h00010000, 1'b0);
+        expect_write(12'h020, 32'hFFFFFF37, 4'h1, 1'b0);
+        check(epoch === 8'h37, "EPOCH write did not reach the epoch");
+        expect_read(12'h020, 32'h00000037, 1'b0);
+        expect_read(12'h004, 32'h00030037, 1'b0);
         expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000007, 4'hF, 1'b0);
         expect_read(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000007, 1'b0);
+        expect_write(12'h020, 32'h00000000, 4'hF, 1'b0);
+        expect_read(12'h004, 32'h00030000, 1'b0);
 
         // An unmapped write has no effect.
         bus_strobes = 0;
         expect_write(12'h028, 32'hFFFFFFFF, 4'hF, 1'b1);
         check(bus_strobes == 0, "unmapped write reached the register bus");
 
-        // Core reset alone, then with a drain.
+        // Core reset alone, then with a drain. Both keep the written mark.
         core_reset_pulse(0);
-        expect_read(12'h004, 32'h00010001, 1'b0);
+        expect_read(12'h004, 32'h00030001, 1'b0);
         expect_read(12'h008, 32'h0, 1'b0);
         core_reset_pulse(12);
-        expect_read(12'h004, 32'h00010002, 1'b0);
+        expect_read(12'h004, 32'h00030002, 1'b0);
+        expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000004, 4'hF, 1'b0);
 
         // Accesses during a core reset end in error with no effect.
         expect_write(12'h008, 32'h0000005A, 4'hF, 1'b0);
@@ -302,11 +329,14 @@ module control_tb;
         bus_strobes = 0;
         expect_write(12'h008, 32'h000000A5, 4'hF, 1'b1);
         expect_read(12'h000, 32'h0, 1'b1);
+        expect_write(12'h020, 32'h000000A5, 4'hF, 1'b1);
         check(bus_strobes == 0, "access during the core reset reached the register bus");
+        check(epoch === 8'h02, "EPOCH write during the core reset took effect");
         drain_busy = 1'b0;
         @(posedge clk);
         while (core_reset) @(posedge clk);
         expect_read(12'h008, 32'h0, 1'b0);
+        expect_read(12'h020, 32'h00000003, 1'b0);
 
         // APB reset alone in each apb_clk cycle of an access.
         for (int phase = 0; phase < 8; phase++) begin
@@ -364,6 +394,11 @@ module control_tb;
         apb_rst_n = 1'b1;
         expect_read(12'h004, 32'h00010000, 1'b0);
         expect_read(12'h008, 32'h0, 1'b0);
+        expect_read(12'h020, 32'h0, 1'b0);
+        expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000001, 4'hF, 1'b1);
+        expect_write(12'h020, 32'h00000004, 4'hF, 1'b0);
+        expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000001, 4'hF, 1'b0);
+        expect_read(12'h004, 32'h00030004, 1'b0);
 
         // Scan mode hands the raw resets straight through.
         scan_mode = 1'b1;

@@ -8,6 +8,7 @@ module crf_ackpath (
     input  logic [63:0]  ack_in_tdata,
     input  logic         ack_in_tvalid,
     output logic         ack_in_tready,
+    input  logic         relay_open,
     output logic         ackin_valid,
     output logic [63:0]  ackin_tag,
 
@@ -53,10 +54,10 @@ module crf_ackpath (
 
     // ACKNOWLEDGMENT IN
     // The port registers have a gate of their own that the arriving valid
-    // opens, so an acknowledgment never waits for the unit gate. Ready is
-    // always high here and the top gates it with the port enable, which rises
-    // with rx_tready.
-    assign ack_in_tready = 1'b1;
+    // opens, so an acknowledgment never waits for the unit gate. Ready is the
+    // record manager's pacing flop, and the top gates it with the port enable,
+    // which rises with rx_tready.
+    assign ack_in_tready = relay_open;
 
     crf_clock_gate u_intake_gate (
         .clk         (clk),
@@ -69,7 +70,7 @@ module crf_ackpath (
         if (reset) begin
             ackin_valid <= 1'b0;
         end else begin
-            ackin_valid <= ack_in_tvalid;
+            ackin_valid <= ack_in_tvalid && relay_open;
         end
     end
 

@@ -42,6 +42,7 @@ module crf_pbuf (
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         axi_bvalid,
   output logic         axi_bready,
+  input  logic         relay_open,     // pacing flop of the record manager, high in a core reset
 
   // RESPONSES AND DRAIN
   output logic         resp_valid,
@@ -273,15 +274,14 @@ module crf_pbuf (
   logic [9:0] outstanding;    // bursts accepted whose response is not in
   logic       response_counted;
 
+  assign axi_bready = relay_open;
   assign response_counted = b_taken && outstanding != 10'd0;
 
   always_ff @(posedge gated_clk) begin
     if (full_reset) begin
-      axi_bready <= 1'b0;
       b_taken <= 1'b0;
       resp_valid <= 1'b0;
     end else begin
-      axi_bready <= 1'b1;
       b_taken <= axi_bvalid && axi_bready;
       resp_valid <= axi_bvalid && axi_bready && !reset;
     end

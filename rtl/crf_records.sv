@@ -31,6 +31,11 @@ module crf_records #(
     input  logic                   ackin_valid,
     input  logic [63:0]            ackin_tag,
 
+    // RELAY PACING
+    input  logic                   response_offered,  // axi_bvalid at the port
+    input  logic                   ack_offered,       // ack_in_tvalid at the port
+    output logic                   relay_open,
+
     // CHAIN STOP
     output logic                   stop_valid,
     output logic [7:0]             stop_chain,
@@ -75,6 +80,8 @@ module crf_records #(
     logic [RECORDS-1:0] busy;
     logic [RECORDS-1:0] owe_two;
     logic [RECORDS-1:0] ready;
+    logic [RECORDS-1:0] relay_ready;
+    logic [RECORDS-1:0] late_ready;
     logic [RECORDS-1:0] waiting;
     logic [RECORDS-1:0] ack_open;
     logic [RECORDS-1:0] choose;
@@ -106,6 +113,15 @@ module crf_records #(
     logic       ack_take;
     logic       ack_stale;
     logic       stale_seen;
+
+    // RELAY PACING AND LATE RECORDS
+    logic              port_take;
+    logic [1:0]        take_history;
+    logic              slot_waiting;
+    logic              open_next;
+    logic              late_ok;
+    logic [GROUPS-1:0] late_any;
+    logic [GROUPS-1:0] late_grant;
 
     // READY PICKER
     logic [GROUPS-1:0] group_valid;
@@ -330,6 +346,8 @@ module crf_records #(
 
         assign finished = ack_flag | tail_flag | corrupt_flag | error_flag | timeout_flag;
         assign ready[r] = busy_flag && !picked_flag && response_flag && finished;
+        assign relay_ready[r] = busy_flag && !picked_flag && response_flag && (ack_flag | tail_flag | corrupt_flag | error_flag);
+        assign late_ready[r] = ready[r] && !relay_ready[r];
         assign waiting[r] = busy_flag && !picked_flag && response_flag && !finished;
         assign ack_open[r] = busy_flag && !picked_flag && !tail_flag && !corrupt_flag && !ack_flag && !timeout_flag;
         assign taken[r] = acknowledge;
@@ -457,6 +475,40 @@ module crf_records #(
     assign ack_take = |taken;
     assign ack_stale = ackin_valid && !ack_take;
 
+    // RELAY PACING
+    // Both port readies come from one flop. It falls on every take and stays
+    // low for the two cycles after it, so at most one response and one
+    // acknowledgment are between the ports and the picker. It rises again
+    // once every record that they made ready has left the first picker stage
+    // and the retirement read cannot be held up.
+    assign port_take = relay_open && (response_offered || ack_offered);
+    assign slot_waiting = |(group_valid & ~group_taken);
+    assign open_next = !port_take && take_history == 2'd0 && !(|relay_ready) && !slot_waiting && queue_count < 3'd2 && retire_ready;
+
+    // The pacing flops run on the free clock, because a take must close the
+    // ports at the edge it happens, whether or not the unit gate is open.
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            relay_open <= 1'b1;
+            take_history <= 2'd0;
+        end else begin
+            relay_open <= open_next;
+            take_history <= {take_history[0], port_take};
+        end
+    end
+
+    // LATE RECORDS
+    // A timed-out record enters the picker only when it is empty and no port
+    // event is on its way, one record at a time, so it never stands in front
+    // of a relay.
+    assign late_ok = !resp_valid && !ackin_valid && !(|relay_ready) && !(|group_valid) && !pick_valid && queue_count < 3'd2 && retire_ready;
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_late
+        assign late_any[g] = |late_ready[16 * g +: 16];
+    end
+
+    assign late_grant = late_ok ? late_any & (~late_any + 16'd1) : 16'd0;
+
     // READY PICKER, FIRST STAGE
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
         logic        slot_valid;
@@ -464,9 +516,12 @@ module crf_records #(
         logic [3:0]  pointer;
         logic [3:0]  choice;
         logic [15:0] choice_onehot;
+        logic [15:0] request;
+
+        assign request = relay_ready[16 * g +: 16] | (late_grant[g] ? late_ready[16 * g +: 16] : 16'd0);
 
         crf_round_robin16 u_pick (
-            .request       (ready[16 * g +: 16]),
+            .request       (request),
             .pointer       (pointer),
             .found         (group_found[g]),
             .upper_found   (),
@@ -868,6 +923,8 @@ module crf_records #(
             assert (!alloc_valid || !busy[next_index]);
             assert (!alloc_valid || alloc_bursts == 2'd1 || alloc_bursts == 2'd2);
             assert (queue_count <= 3'(QUEUE_DEPTH));
+            assert (!(|late_grant) || !(|relay_ready));
+            assert (!relay_open || take_history == 2'd0);
         end
     end
 

@@ -161,6 +161,7 @@ module rotuma_crf #(
     logic         resp_error;
     logic         ackin_valid;
     logic [63:0]  ackin_tag;
+    logic         relay_open;
     logic         retire_valid;
     logic         retire_ready;
     logic         retire_ack;
@@ -323,6 +324,9 @@ module rotuma_crf #(
         .resp_error        (resp_error),
         .ackin_valid       (ackin_valid),
         .ackin_tag         (ackin_tag),
+        .response_offered  (axi_bvalid),
+        .ack_offered       (ack_in_tvalid),
+        .relay_open        (relay_open),
         .stop_valid        (stop_valid),
         .stop_chain        (stop_chain),
         .stop_cause        (stop_cause),
@@ -346,6 +350,7 @@ module rotuma_crf #(
         .ack_in_tdata      (ack_in_tdata),
         .ack_in_tvalid     (ack_in_tvalid),
         .ack_in_tready     (ack_in_ready),
+        .relay_open        (relay_open),
         .ackin_valid       (ackin_valid),
         .ackin_tag         (ackin_tag),
         .retire_valid      (retire_valid),
@@ -418,6 +423,7 @@ module rotuma_crf #(
         .axi_bresp   (axi_bresp),
         .axi_bvalid  (axi_bvalid),
         .axi_bready  (axi_bready),
+        .relay_open  (relay_open),
         .resp_valid  (resp_valid),
         .resp_chain  (resp_chain),
         .resp_error  (resp_error),

@@ -82,6 +82,7 @@ module buffers_tb;
   logic [1:0]   axi_bresp = '0;
   logic         axi_bvalid = 1'b0;
   logic         axi_bready;
+  logic         relay_open = 1'b1;
   logic         resp_valid;
   logic [7:0]   resp_chain;
   logic         resp_error;
@@ -136,6 +137,7 @@ module buffers_tb;
     .axi_bresp   (axi_bresp),
     .axi_bvalid  (axi_bvalid),
     .axi_bready  (axi_bready),
+    .relay_open  (relay_open),
     .resp_valid  (resp_valid),
     .resp_chain  (resp_chain),
     .resp_error  (resp_error),
@@ -463,7 +465,11 @@ module buffers_tb;
     resp_due_chain = axi_bid;
     resp_due_error = axi_bresp[1];
     if (b_handshake) b_taken++;
-    if (!full_reset && !core_reset && !axi_bready) fail("BREADY low out of reset");
+    if (axi_bready !== relay_open) fail("BREADY differs from the pacing flop");
+
+    // The record manager paces BREADY out of reset and holds it high in a
+    // core reset; here it is low one cycle in three.
+    relay_open <= core_reset || $urandom_range(0, 2) != 0;
 
     // front-end stages
     flight_all = 0;

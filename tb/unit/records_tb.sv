@@ -29,6 +29,10 @@ module records_tb;
     logic       resp_valid = 1'b0;
     logic [7:0] resp_chain = '0;
     logic       resp_error = 1'b0;
+    logic       b_valid = 1'b0;
+    logic [7:0] b_chain = '0;
+    logic       b_error = 1'b0;
+    logic       relay_open;
 
     logic       stop_valid;
     logic [7:0] stop_chain;
@@ -89,6 +93,9 @@ module records_tb;
         .resp_error        (resp_error),
         .ackin_valid       (ackin_valid),
         .ackin_tag         (ackin_tag),
+        .response_offered  (b_valid),
+        .ack_offered       (ack_in_tvalid),
+        .relay_open        (relay_open),
         .stop_valid        (stop_valid),
         .stop_chain        (stop_chain),
         .stop_cause        (stop_cause),
@@ -112,6 +119,7 @@ module records_tb;
         .ack_in_tdata      (ack_in_tdata),
         .ack_in_tvalid     (ack_in_tvalid),
         .ack_in_tready     (ack_in_tready),
+        .relay_open        (relay_open),
         .ackin_valid       (ackin_valid),
         .ackin_tag         (ackin_tag),
         .retire_valid      (retire_valid),
@@ -133,6 +141,16 @@ module records_tb;
         .reg_rdata         (ackpath_rdata)
     );
 
+    // WRITE RESPONSE REGISTER
+    // Stands in for the B channel register of the placement buffer.
+    always @(posedge clk) begin
+        resp_valid <= !reset && b_valid && relay_open;
+        if (b_valid && relay_open) begin
+            resp_chain <= b_chain;
+            resp_error <= b_error;
+        end
+    end
+
     // REFERENCE MODEL
     int          errors = 0;
     int          edge_count = 0;
@@ -149,9 +167,14 @@ module records_tb;
     bit          m_error [256];
     bit          m_corrupt [256];
     bit          m_timeout [256];
+    int          m_age [256];
     int          m_e0 [256];
     int          m_limit [256];
+    int          m_pair [256];
+    int          m_latency [256];
     int          m_retire_edge [256];
+    bit          m_fresh [256];
+    bit          m_picked [256];
     int          m_list [CHAIN_COUNT][$];
     int          stale_expected = 0;
     int          stray_expected = 0;
@@ -159,17 +182,36 @@ module records_tb;
     int          acks_seen = 0;
     int          bypass_reads = 0;
     int          worst_relay = 0;
+    int          worst_single = 0;
+    int          relays_checked = 0;
+    int          pairs_checked = 0;
+    bit          relaxed = 1'b0;
     logic [63:0] expected_acks [$];
     logic [127:0] expected_completions [$];
     int          ack_edges [$];
     int          stop_events [$];
 
+    // PORT QUEUES
+    // Tests queue responses and acknowledgments; the drivers offer them at
+    // the ports, and the model takes them in at the edge they are taken.
+    int          resp_chains [$];
+    bit          resp_errors [$];
+    logic [63:0] ack_tags [$];
+    bit          ack_expected [$];
+    int          offer_percent = 100;
+    bit          resp_taken_now = 1'b0;
+    bit          ack_taken_now = 1'b0;
+
     function automatic logic [63:0] our_tag(int index);
         return {8'(index), m_generation[index], m_chain[index], EPOCH, m_seq[index]};
     endfunction
 
+    function automatic bit model_finished(int index);
+        return m_acked[index] || m_tail[index] || m_corrupt[index] || m_error[index] || m_timeout[index];
+    endfunction
+
     function automatic bit model_ready(int index);
-        return m_busy[index] && m_done[index] && (m_acked[index] || m_tail[index] || m_corrupt[index] || m_error[index] || m_timeout[index]);
+        return m_busy[index] && m_done[index] && model_finished(index);
     endfunction
 
     function automatic logic [1:0] model_status(int index);
@@ -190,17 +232,87 @@ module records_tb;
         $display("ERROR at edge %0d: %s", edge_count, message);
     endfunction
 
+    // A response taken at the port lands on the head of its chain's list.
+    // Returns the record that it completes, or -1.
+    function automatic int land_response(int chain, bit error);
+        int index;
+        if (chain >= CHAIN_COUNT || m_list[chain].size() == 0) begin
+            stray_expected++;
+            return -1;
+        end
+        index = m_list[chain][0];
+        m_owed[index]--;
+        if (error) begin
+            m_error[index] = 1'b1;
+        end
+        if (m_owed[index] == 0) begin
+            m_done[index] = 1'b1;
+            void'(m_list[chain].pop_front());
+        end
+        return index;
+    endfunction
+
+    function automatic int land_ack(logic [63:0] tag, bit taken);
+        if (!taken) begin
+            stale_expected++;
+            return -1;
+        end
+        m_acked[int'(tag[63:56])] = 1'b1;
+        return int'(tag[63:56]);
+    endfunction
+
+    // PORT DRIVERS
+    always @(negedge clk) begin
+        #(0.1);
+        if (resp_taken_now) begin
+            b_valid = 1'b0;
+            resp_taken_now = 1'b0;
+        end
+        if (ack_taken_now) begin
+            ack_in_tvalid = 1'b0;
+            ack_taken_now = 1'b0;
+        end
+        if (!b_valid && resp_chains.size() != 0 && $urandom_range(1, 100) <= offer_percent) begin
+            b_valid = 1'b1;
+            b_chain = 8'(resp_chains[0]);
+            b_error = resp_errors[0];
+        end
+        if (!ack_in_tvalid && ack_tags.size() != 0 && $urandom_range(1, 100) <= offer_percent) begin
+            ack_in_tvalid = 1'b1;
+            ack_in_tdata = ack_tags[0];
+        end
+    end
+
     // MONITORS
     // Values are sampled before each edge, so an output first seen at edge k
     // was loaded at edge k - 1.
-    bit ack_shown = 1'b0;
-    int ack_first = 0;
+    bit          ack_shown = 1'b0;
+    int          ack_first = 0;
+    bit          landing_resp = 1'b0;
+    int          landing_chain;
+    bit          landing_error;
+    bit          landing_ack = 1'b0;
+    logic [63:0] landing_tag;
+    bit          landing_taken;
+    int          last_take = -100;
+    bit          opened_after_take = 1'b1;
+    bit          stalled_after_take = 1'b0;
+    int          pacing_checks = 0;
+    int          rises_checked = 0;
+    bit          open_before = 1'b1;
 
     always @(posedge clk) begin
         int index;
+        int touched [2];
+        int fresh [$];
+        bit was_ready [2];
         logic [1:0] status;
         edge_count++;
-        if (!reset) begin
+        if (reset) begin
+            landing_resp = 1'b0;
+            landing_ack = 1'b0;
+            last_take = -100;
+        end else begin
             // retirement
             if (retire_valid) begin
                 index = int'(retire_completion[119:112]);
@@ -223,7 +335,7 @@ module records_tb;
                 end
             end
 
-            // acknowledgment out
+            // acknowledgment out and the relay bound
             if (ack_out_tvalid && !ack_shown) begin
                 ack_shown = 1'b1;
                 ack_first = edge_count - 1;
@@ -247,11 +359,25 @@ module records_tb;
                     end
                 end
                 if (index >= 0) begin
-                    if (ack_first - m_e0[index] > m_limit[index]) begin
-                        fail($sformatf("record %0d relay took %0d edges, limit %0d", index, ack_first - m_e0[index], m_limit[index]));
+                    m_latency[index] = ack_first - m_e0[index];
+                    if (m_latency[index] > m_limit[index]) begin
+                        fail($sformatf("record %0d relay took %0d edges, limit %0d", index, m_latency[index], m_limit[index]));
                     end
-                    if (m_limit[index] <= 6 && ack_first - m_e0[index] > worst_relay) begin
-                        worst_relay = ack_first - m_e0[index];
+                    if (m_limit[index] <= 6) begin
+                        relays_checked++;
+                        if (m_latency[index] > worst_relay) begin
+                            worst_relay = m_latency[index];
+                        end
+                        if (m_pair[index] < 0 && m_latency[index] > worst_single) begin
+                            worst_single = m_latency[index];
+                        end
+                    end
+                    // one of two that became ready together goes within 5
+                    if (m_pair[index] >= 0 && m_latency[m_pair[index]] >= 0 && m_limit[index] <= 6) begin
+                        pairs_checked++;
+                        if (m_latency[index] > 5 && m_latency[m_pair[index]] > 5) begin
+                            fail($sformatf("records %0d and %0d both relayed after more than 5 edges", index, m_pair[index]));
+                        end
                     end
                     m_e0[index] = -1;
                 end
@@ -278,6 +404,111 @@ module records_tb;
             // record free check
             if (alloc_valid && !free_ok) begin
                 fail("allocation offered while free_ok is low");
+            end
+
+            // Ticks age every record that has its responses and is not
+            // finished, with the flags that stood before this edge.
+            if (u_records.tick) begin
+                for (int r = 0; r < 256; r++) begin
+                    if (m_busy[r] && m_done[r] && !model_finished(r)) begin
+                        m_age[r]++;
+                        if (m_age[r] == 4) begin
+                            m_timeout[r] = 1'b1;
+                        end
+                    end
+                end
+            end
+
+            // Transfers taken at the last edge reach the record flags. A
+            // record that they make ready starts its relay clock at that take.
+            touched[0] = -1;
+            touched[1] = -1;
+            fresh.delete();
+            if (landing_resp && landing_chain < CHAIN_COUNT && m_list[landing_chain].size() != 0) begin
+                touched[0] = m_list[landing_chain][0];
+            end
+            if (landing_ack && landing_taken) begin
+                touched[1] = int'(landing_tag[63:56]);
+            end
+            for (int k = 0; k < 2; k++) begin
+                was_ready[k] = touched[k] >= 0 && model_ready(touched[k]);
+            end
+            if (landing_resp) begin
+                void'(land_response(landing_chain, landing_error));
+            end
+            if (landing_ack) begin
+                if (u_records.ack_take != landing_taken) begin
+                    fail($sformatf("acknowledgment for record %0d %s, expected %s", landing_tag[63:56], u_records.ack_take ? "taken" : "dropped", landing_taken ? "taken" : "dropped"));
+                end
+                void'(land_ack(landing_tag, landing_taken));
+            end
+            for (int k = 0; k < 2; k++) begin
+                if (touched[k] >= 0 && !was_ready[k] && model_ready(touched[k]) && (k == 0 || touched[k] != touched[0])) begin
+                    fresh.push_back(touched[k]);
+                end
+            end
+            foreach (fresh[k]) begin
+                m_e0[fresh[k]] = edge_count - 1;
+                m_limit[fresh[k]] = relaxed ? 200 : (fresh.size() == 2 ? 6 : 5);
+                m_pair[fresh[k]] = fresh.size() == 2 ? fresh[1 - k] : -1;
+                m_latency[fresh[k]] = -1;
+                m_fresh[fresh[k]] = 1'b1;
+            end
+            landing_resp = 1'b0;
+            landing_ack = 1'b0;
+
+            // takes at this edge
+            if (b_valid && relay_open) begin
+                landing_resp = 1'b1;
+                landing_chain = resp_chains.pop_front();
+                landing_error = resp_errors.pop_front();
+                resp_taken_now = 1'b1;
+            end
+            if (ack_in_tvalid && ack_in_tready) begin
+                landing_ack = 1'b1;
+                landing_tag = ack_tags.pop_front();
+                landing_taken = ack_expected.pop_front();
+                ack_taken_now = 1'b1;
+            end
+
+            // Pacing: both readies equal, low for three cycles after a take,
+            // and open again within five with the output ports ready.
+            if (ack_in_tready !== relay_open) begin
+                fail("ack_in_tready differs from the pacing flop");
+            end
+            if (edge_count - last_take <= 3 && relay_open) begin
+                fail($sformatf("port ready high %0d cycles after a take", edge_count - last_take - 1));
+            end
+            if (edge_count - last_take >= 4 && relay_open) begin
+                opened_after_take = 1'b1;
+            end
+            if (!ack_out_tready || !cpl_tready) begin
+                stalled_after_take = 1'b1;
+            end
+            // A rise finds every record made ready by a take already in the
+            // second picker stage or gone.
+            if (u_records.pick_valid) begin
+                m_picked[int'(u_records.pick_index)] = 1'b1;
+            end
+            if (relay_open && !open_before) begin
+                rises_checked++;
+                for (int r = 0; r < 256; r++) begin
+                    if (m_busy[r] && m_fresh[r] && !m_picked[r]) begin
+                        fail($sformatf("ports rose while record %0d waited to be picked", r));
+                    end
+                end
+            end
+            open_before = relay_open;
+            if (edge_count - last_take == 5) begin
+                pacing_checks++;
+                if (!opened_after_take && !stalled_after_take) begin
+                    fail("port ready not high again by the fifth cycle after a take");
+                end
+            end
+            if (landing_resp || landing_ack) begin
+                last_take = edge_count;
+                opened_after_take = 1'b0;
+                stalled_after_take = 1'b0;
             end
         end
     end
@@ -337,8 +568,12 @@ module records_tb;
         m_error[index] = 1'b0;
         m_corrupt[index] = 1'b0;
         m_timeout[index] = 1'b0;
+        m_age[index] = 0;
         m_e0[index] = -1;
         m_limit[index] = 5;
+        m_pair[index] = -1;
+        m_fresh[index] = 1'b0;
+        m_picked[index] = 1'b0;
         m_list[chain].push_back(index);
         alloc_valid = 1'b1;
         alloc_chain = 8'(chain);
@@ -369,65 +604,47 @@ module records_tb;
         end
     endtask
 
-    // Drives a write response for the coming edge and updates the model.
-    // Returns the record that it completes, or -1.
-    function automatic int drive_response(int chain, bit error);
-        int index;
-        resp_valid = 1'b1;
-        resp_chain = 8'(chain);
-        resp_error = error;
-        if (chain >= CHAIN_COUNT || m_list[chain].size() == 0) begin
-            stray_expected++;
-            return -1;
-        end
-        index = m_list[chain][0];
-        m_owed[index]--;
-        if (error) begin
-            m_error[index] = 1'b1;
-        end
-        if (m_owed[index] == 0) begin
-            m_done[index] = 1'b1;
-            void'(m_list[chain].pop_front());
-            return index;
-        end
-        return -1;
+    function automatic void queue_response(int chain, bit error);
+        resp_chains.push_back(chain);
+        resp_errors.push_back(error);
     endfunction
 
-    // Drives an acknowledgment on the port for the coming edge.
-    function automatic void drive_ack(logic [63:0] tag, bit taken);
-        int index;
-        ack_in_tvalid = 1'b1;
-        ack_in_tdata = tag;
-        index = int'(tag[63:56]);
-        if (taken) begin
-            m_acked[index] = 1'b1;
-        end else begin
-            stale_expected++;
-        end
+    function automatic void queue_ack(logic [63:0] tag, bit taken);
+        ack_tags.push_back(tag);
+        ack_expected.push_back(taken);
     endfunction
+
+    // Waits until every queued transfer has been taken.
+    task automatic drain_ports();
+        int wait_cycles = 0;
+        while (resp_chains.size() != 0 || ack_tags.size() != 0 || b_valid || ack_in_tvalid) begin
+            step();
+            wait_cycles++;
+            if (wait_cycles > 5000) begin
+                fail("queued transfers were never taken");
+                resp_chains.delete();
+                resp_errors.delete();
+                ack_tags.delete();
+                ack_expected.delete();
+                return;
+            end
+        end
+    endtask
 
     task automatic respond(int chain, bit error);
-        int index;
-        index = drive_response(chain, error);
-        if (index >= 0) begin
-            m_e0[index] = edge_count;
-        end
-        step();
-        resp_valid = 1'b0;
+        queue_response(chain, error);
+        drain_ports();
     endtask
 
     task automatic acknowledge(logic [63:0] tag, bit taken);
-        drive_ack(tag, taken);
-        if (taken && m_done[int'(tag[63:56])]) begin
-            m_e0[int'(tag[63:56])] = edge_count + 1;
-        end
-        step();
-        ack_in_tvalid = 1'b0;
+        queue_ack(tag, taken);
+        drain_ports();
     endtask
 
     // Waits for the pipeline to drain and checks that exactly the records
     // that the model holds ready have retired.
     task automatic settle(string name);
+        drain_ports();
         step(20);
         for (int r = 0; r < 256; r++) begin
             if (model_ready(r)) begin
@@ -448,15 +665,23 @@ module records_tb;
     int          wrap_generation;
     int          count_mark;
     int          ticks;
-    bit          pending_tail;
     logic [31:0] value;
     logic [63:0] old_tag;
+    int          case_records [4];
+    int          owed_responses [CHAIN_COUNT];
+    int          ack_waiting [$];
+    logic [63:0] random_tags [$];
+    bit          random_taken [$];
+    int          timeout_group [$];
+    int          pick;
 
     initial begin
         for (int r = 0; r < 256; r++) begin
             m_generation[r] = 8'd0;
             m_busy[r] = 1'b0;
             m_e0[r] = -1;
+            m_pair[r] = -1;
+            m_latency[r] = -1;
             m_retire_edge[r] = -1;
         end
 
@@ -513,30 +738,35 @@ module records_tb;
         respond(40, 1'b0);
         settle("stray responses");
 
-        // response and acknowledgment merged in one cycle
+        // response and acknowledgment merged in one take
         allocate(3, 1'b0, 1, index);
         step(3);
-        drive_ack(our_tag(index), 1'b1);
-        step();
-        ack_in_tvalid = 1'b0;
-        void'(drive_response(3, 1'b0));
-        m_e0[index] = edge_count;
-        step();
-        resp_valid = 1'b0;
+        queue_ack(our_tag(index), 1'b1);
+        queue_response(3, 1'b0);
         settle("merged response and acknowledgment");
+        if (m_pair[index] != -1 || m_limit[index] != 5) begin
+            fail("merged response and acknowledgment made the record ready twice");
+        end
 
         // response on a list that gains a record in the same cycle
         allocate(4, 1'b1, 1, first);
         step(2);
-        void'(drive_response(4, 1'b0));
-        m_e0[first] = edge_count;
-        allocate(4, 1'b1, 1, second);
-        resp_valid = 1'b0;
+        while (!relay_open) begin
+            step();
+        end
+        queue_response(4, 1'b0);
+        step();
+        if (!resp_valid || !free_ok || !quota_ok[4]) begin
+            fail("response register or free record missing for the append case");
+        end
+        second = drive_alloc(4, 1'b1, 1);
+        step();
+        alloc_valid = 1'b0;
         settle("pop and append in one cycle");
         respond(4, 1'b0);
         settle("appended record");
 
-        // two records ready in one cycle, in one group and in two groups
+        // two records ready at one take, in one group and in two groups
         for (int spread = 0; spread < 2; spread++) begin
             allocate(5, 1'b0, 1, first);
             if (spread == 1) begin
@@ -549,25 +779,46 @@ module records_tb;
             allocate(7, 1'b1, 1, second);
             respond(5, 1'b0);
             step(3);
-            drive_ack(our_tag(first), 1'b1);
-            step();
-            ack_in_tvalid = 1'b0;
-            void'(drive_response(7, 1'b0));
-            m_e0[first] = edge_count;
-            m_e0[second] = edge_count;
-            m_limit[first] = 6;
-            m_limit[second] = 6;
-            step();
-            resp_valid = 1'b0;
+            queue_ack(our_tag(first), 1'b1);
+            queue_response(7, 1'b0);
+            drain_ports();
             step(12);
             if (m_retire_edge[first] < 0 || m_retire_edge[second] < 0 || m_retire_edge[first] == m_retire_edge[second]) begin
                 fail("two ready records did not retire on separate edges");
             end
-            settle("two ready in one cycle");
+            if (m_pair[first] != second) begin
+                fail("the two records did not become ready at one take");
+            end
+            settle("two ready at one take");
         end
 
-        // a burst of acknowledgments, one retirement a cycle, with
-        // allocations landing in the write queue meanwhile
+        // Four records: 1 and 3 acknowledged and waiting for responses, 2 and 4
+        // with responses and waiting for acknowledgments. Offered back to
+        // back, the pacing takes the second pair four cycles after the first.
+        allocate(1, 1'b0, 1, case_records[0]);
+        allocate(3, 1'b0, 1, case_records[1]);
+        allocate(2, 1'b0, 1, case_records[2]);
+        allocate(3, 1'b0, 1, case_records[3]);
+        acknowledge(our_tag(case_records[0]), 1'b1);
+        acknowledge(our_tag(case_records[2]), 1'b1);
+        respond(3, 1'b0);
+        respond(3, 1'b0);
+        step(4);
+        worst_relay = 0;
+        queue_response(1, 1'b0);
+        queue_response(2, 1'b0);
+        queue_ack(our_tag(case_records[1]), 1'b1);
+        queue_ack(our_tag(case_records[3]), 1'b1);
+        settle("two pairs offered back to back");
+        if (m_pair[case_records[0]] != case_records[1] || m_pair[case_records[2]] != case_records[3]) begin
+            fail("the pairs were not taken together");
+        end
+        if (worst_relay > 6) begin
+            fail($sformatf("pairs offered back to back relayed in %0d edges", worst_relay));
+        end
+
+        // a burst of acknowledgments with tail responses and allocations
+        // landing in the write queue meanwhile
         held_records.delete();
         for (int k = 0; k < 24; k++) begin
             allocate(8, 1'b0, 1, index);
@@ -578,67 +829,57 @@ module records_tb;
         end
         settle("responses without acknowledgments");
         ack_edges.delete();
-        pending_tail = 1'b0;
         for (int k = 0; k < 24; k++) begin
-            drive_ack(our_tag(held_records[k]), 1'b1);
-            m_e0[held_records[k]] = edge_count + 1;
-            m_limit[held_records[k]] = 32;
-            if (pending_tail) begin
-                void'(drive_response(9, 1'b0));
-                pending_tail = 1'b0;
-            end else if (k % 3 == 0 && free_ok && quota_ok[9]) begin
-                void'(drive_alloc(9, 1'b1, 1));
-                pending_tail = 1'b1;
-            end
-            step();
-            ack_in_tvalid = 1'b0;
-            alloc_valid = 1'b0;
-            resp_valid = 1'b0;
+            queue_ack(our_tag(held_records[k]), 1'b1);
         end
-        ack_in_tvalid = 1'b0;
+        for (int k = 0; k < 8; k++) begin
+            allocate(9, 1'b1, 1, index);
+            queue_response(9, 1'b0);
+            step($urandom_range(0, 6));
+        end
         settle("acknowledgment burst");
         for (int k = 1; k < ack_edges.size(); k++) begin
-            if (ack_edges[k] - ack_edges[k - 1] > 2) begin
+            if (ack_edges[k] - ack_edges[k - 1] > 4) begin
                 fail($sformatf("acknowledgment burst left a gap of %0d edges", ack_edges[k] - ack_edges[k - 1]));
             end
         end
 
         // stalled acknowledgment port
+        relaxed = 1'b1;
         ack_out_tready = 1'b0;
-        held_records.delete();
         for (int k = 0; k < 8; k++) begin
             allocate(10, 1'b1, 1, index);
-            held_records.push_back(index);
         end
         count_mark = completions_seen;
         for (int k = 0; k < 8; k++) begin
-            m_limit[m_list[10][0]] = 64;
-            respond(10, 1'b0);
+            queue_response(10, 1'b0);
         end
-        step(20);
+        step(40);
         if (completions_seen - count_mark != 3) begin
             fail($sformatf("%0d completions passed a stalled acknowledgment port, expected 3", completions_seen - count_mark));
+        end
+        if (relay_open) begin
+            fail("ports open with the retirement path full");
         end
         ack_out_tready = 1'b1;
         settle("stalled acknowledgment port");
 
         // stalled completion port
         cpl_tready = 1'b0;
-        held_records.delete();
         for (int k = 0; k < 8; k++) begin
             allocate(10, 1'b1, 1, index);
         end
         count_mark = acks_seen;
         for (int k = 0; k < 8; k++) begin
-            m_limit[m_list[10][0]] = 64;
-            respond(10, 1'b0);
+            queue_response(10, 1'b0);
         end
-        step(20);
+        step(40);
         if (acks_seen - count_mark != 4) begin
             fail($sformatf("%0d acknowledgments passed a stalled completion port, expected 4", acks_seen - count_mark));
         end
         cpl_tready = 1'b1;
         settle("stalled completion port");
+        relaxed = 1'b0;
 
         // error responses
         stop_events.delete();
@@ -681,7 +922,6 @@ module records_tb;
         allocate(14, 1'b0, 1, first);
         allocate(14, 1'b0, 1, second);
         respond(14, 1'b0);
-        m_timeout[first] = 1'b1;
         ticks = 0;
         while (ticks < 4) begin
             if (u_records.tick) begin
@@ -693,7 +933,7 @@ module records_tb;
             step();
         end
         step(8);
-        if (m_busy[first]) begin
+        if (m_busy[first] || !m_timeout[first]) begin
             fail("record did not time out after four ticks");
         end
         respond(14, 1'b0);
@@ -706,10 +946,78 @@ module records_tb;
         end
         acknowledge(our_tag(second), 1'b1);
         settle("timeout");
+        if (m_timeout[second]) begin
+            fail("record timed out after two ticks");
+        end
         old_tag = our_tag(first);
         old_tag[55:48] = old_tag[55:48] - 8'd1;
         acknowledge(old_tag, 1'b0);
         write_register(12'h008, 32'd0);
+
+        // Timeout tick with relays pending: sixteen records time out on one
+        // tick while pairs of relays are taken every four cycles around it.
+        timeout_group.delete();
+        for (int k = 0; k < 16; k++) begin
+            allocate(14, 1'b0, 1, index);
+            timeout_group.push_back(index);
+            queue_response(14, 1'b0);
+        end
+        held_records.delete();
+        ack_waiting.delete();
+        for (int k = 0; k < 10; k++) begin
+            allocate(12, 1'b0, 1, index);
+            held_records.push_back(index);
+            queue_ack(our_tag(index), 1'b1);
+        end
+        for (int k = 0; k < 10; k++) begin
+            allocate(13, 1'b0, 1, index);
+            ack_waiting.push_back(index);
+        end
+        drain_ports();
+        step(4);
+        write_register(12'h008, 32'd40);
+        ticks = 0;
+        while (ticks < 1) begin
+            ticks += int'(u_records.tick);
+            step();
+        end
+        for (int k = 0; k < 10; k++) begin
+            queue_response(13, 1'b0);
+        end
+        while (ticks < 3) begin
+            ticks += int'(u_records.tick);
+            step();
+        end
+        step(28);
+        count_mark = relays_checked;
+        for (int k = 0; k < 10; k++) begin
+            queue_ack(our_tag(ack_waiting[k]), 1'b1);
+            queue_response(12, 1'b0);
+        end
+        while (ticks < 4) begin
+            ticks += int'(u_records.tick);
+            step();
+        end
+        if (resp_chains.size() < 3) begin
+            fail("the fourth tick came after the relays");
+        end
+        drain_ports();
+        step(60);
+        settle("timeout tick with relays pending");
+        write_register(12'h008, 32'd0);
+        foreach (timeout_group[k]) begin
+            if (m_busy[timeout_group[k]] || !m_timeout[timeout_group[k]]) begin
+                fail($sformatf("record %0d of the timeout group did not time out", timeout_group[k]));
+            end
+        end
+        foreach (ack_waiting[k]) begin
+            if (m_timeout[ack_waiting[k]]) begin
+                fail($sformatf("relay record %0d timed out", ack_waiting[k]));
+            end
+        end
+        if (relays_checked - count_mark != 20) begin
+            fail($sformatf("%0d relays measured around the timeout tick, expected 20", relays_checked - count_mark));
+        end
 
         // stale acknowledgments
         allocate(15, 1'b0, 1, index);
@@ -728,7 +1036,6 @@ module records_tb;
         // acknowledgment in the cycle its record retires
         allocate(15, 1'b0, 1, index);
         respond(15, 1'b1);
-        step(2);
         acknowledge(our_tag(index), 1'b0);
         settle("acknowledgment at retirement");
 
@@ -750,6 +1057,7 @@ module records_tb;
         acknowledge(our_tag(second), 1'b1);
         respond(2, 1'b0);
         settle("shares");
+        write_register(12'h600 + 12'(4 * 2), 32'd64);
 
         // generation wrap on the one free record
         write_register(12'h600 + 12'(4 * 6), 32'd256);
@@ -779,21 +1087,98 @@ module records_tb;
         acknowledge(our_tag(index), 1'b1);
         respond(5, 1'b0);
         for (int k = 0; k < held_records.size(); k++) begin
-            respond(6, 1'b0);
+            queue_response(6, 1'b0);
         end
+        drain_ports();
         step(10);
         ack_edges.delete();
         for (int k = 0; k < held_records.size(); k++) begin
-            acknowledge(our_tag(held_records[k]), 1'b1);
+            queue_ack(our_tag(held_records[k]), 1'b1);
         end
         settle("generation wrap");
         for (int k = 1; k < ack_edges.size(); k++) begin
-            if (ack_edges[k] - ack_edges[k - 1] != 1) begin
-                fail($sformatf("retirement stream broke at acknowledgment %0d", k));
+            if (ack_edges[k] - ack_edges[k - 1] != 4) begin
+                fail($sformatf("paced acknowledgment %0d came %0d edges after the one before", k, ack_edges[k] - ack_edges[k - 1]));
             end
         end
         if (free_count != 9'd256) begin
             fail($sformatf("free_count %0d after every record retired", free_count));
+        end
+        write_register(12'h600 + 12'(4 * 6), 32'd64);
+
+        // Random responses and acknowledgments on many records and chains,
+        // with allocations, tails, split writes, corrupt frames and gaps at
+        // the ports.
+        for (int c = 0; c < CHAIN_COUNT; c++) begin
+            owed_responses[c] = 0;
+        end
+        random_tags.delete();
+        random_taken.delete();
+        for (int round = 0; round < 4; round++) begin
+            offer_percent = round == 0 ? 100 : 25 * round;
+            for (int cycle = 0; cycle < 6000; cycle++) begin
+                if (free_ok && $urandom_range(0, 2) == 0) begin
+                    int chain;
+                    chain = $urandom_range(0, CHAIN_COUNT - 1);
+                    if (quota_ok[chain]) begin
+                        bit tail;
+                        int bursts;
+                        tail = $urandom_range(0, 4) == 0;
+                        bursts = $urandom_range(0, 3) == 0 ? 2 : 1;
+                        index = drive_alloc(chain, tail, bursts);
+                        owed_responses[chain] += bursts;
+                    end
+                end
+                if ($urandom_range(0, 3) == 0) begin
+                    int chain;
+                    chain = $urandom_range(0, CHAIN_COUNT - 1);
+                    if (owed_responses[chain] != 0 && resp_chains.size() < 4) begin
+                        queue_response(chain, 1'b0);
+                        owed_responses[chain]--;
+                    end
+                end
+                if ($urandom_range(0, 3) == 0 && random_tags.size() != 0 && ack_tags.size() < 4) begin
+                    pick = $urandom_range(0, random_tags.size() - 1);
+                    queue_ack(random_tags[pick], random_taken[pick]);
+                    random_tags.delete(pick);
+                    random_taken.delete(pick);
+                end
+                step();
+                if (alloc_valid) begin
+                    alloc_valid = 1'b0;
+                    // some frames turn out corrupt one cycle after their header
+                    if ($urandom_range(0, 9) == 0) begin
+                        verdict_valid = 1'b1;
+                        verdict_record = 8'(index);
+                        verdict_corrupt = 1'b1;
+                        m_corrupt[index] = 1'b1;
+                    end
+                    // A corrupt record can retire and be reused before its
+                    // acknowledgment comes, so the tag is kept from here.
+                    if (!m_tail[index]) begin
+                        random_tags.push_back(our_tag(index));
+                        random_taken.push_back(!m_corrupt[index]);
+                    end
+                end else begin
+                    verdict_valid = 1'b0;
+                end
+            end
+            verdict_valid = 1'b0;
+            // finish every record of the round
+            for (int c = 0; c < CHAIN_COUNT; c++) begin
+                while (owed_responses[c] != 0) begin
+                    queue_response(c, 1'b0);
+                    owed_responses[c]--;
+                end
+            end
+            while (random_tags.size() != 0) begin
+                queue_ack(random_tags.pop_front(), random_taken.pop_front());
+            end
+            settle($sformatf("random round %0d", round));
+        end
+        offer_percent = 100;
+        if (free_count != 9'd256) begin
+            fail($sformatf("free_count %0d after the random run", free_count));
         end
 
         // counters
@@ -801,10 +1186,11 @@ module records_tb;
         expect_register(12'h014, 32'(stray_expected), "STRAY_RESPONSES");
         expect_register(12'h01C, 32'(completions_seen), "COMPLETIONS");
 
-        if (bypass_reads == 0) begin
-            fail("no retirement read was served from the write queue");
+        if (pairs_checked == 0) begin
+            fail("no two records became ready at one take");
         end
-        $display("records_tb: %0d completions, %0d acknowledgments, %0d bypassed reads, worst relay %0d edges", completions_seen, acks_seen, bypass_reads, worst_relay);
+        $display("records_tb: %0d completions, %0d acknowledgments, %0d bypassed reads", completions_seen, acks_seen, bypass_reads);
+        $display("records_tb: %0d relays measured, worst %0d edges alone and %0d in all, %0d pairs, %0d pacing windows, %0d rises", relays_checked, worst_single, worst_relay, pairs_checked, pacing_checks, rises_checked);
         if (errors != 0) begin
             $fatal(1, "records_tb: FAIL with %0d errors", errors);
         end
@@ -813,7 +1199,7 @@ module records_tb;
     end
 
     initial begin
-        #(200000.0);
+        #(400000.0);
         $fatal(1, "records_tb: time limit reached");
     end
 

@@ -38,7 +38,8 @@ Units
    * - ``crf_records``
      - free-record picker, record state flops, per-chain response lists,
        response and acknowledgment flags, ready picker, timeout ages,
-       retirement, record shares
+       retirement, record shares, pacing of ``axi_bready`` and
+       ``ack_in_tready``
    * - ``crf_ackpath``
      - acknowledgment intake, ``ack_out_`` register, completion queue
    * - ``crf_fbuf``
@@ -51,7 +52,7 @@ Units
      - APB4 slave on ``apb_clk``, request side of the handshake
    * - ``crf_regs``
      - request synchroniser and responder on ``clk``, global registers,
-       register bus to the units
+       ``EPOCH`` written mark, register bus to the units
    * - ``crf_reset_ctrl``
      - reset synchronisers, core reset sequencing, stream port gating, epoch
    * - wrappers
@@ -152,6 +153,19 @@ return tag.
 - The ready picker has two stages: the first picks one candidate in each
   group of 16 records, the second picks among the 16 groups. A record is
   masked from the cycle the first stage picks it.
+- One flop (``relay_open``, on the free-running clock) drives both
+  ``axi_bready`` and ``ack_in_tready``. It falls at every take on either port
+  and stays low while a take happened in the last two cycles, while any record
+  made ready by a response or an acknowledgment has not reached the second
+  picker stage, while the allocation write queue holds two or more entries,
+  and while the ack path has no room. At most two records are then in the
+  picker at a time, and a relay leaves within 5 cycles of its take, or 6 for
+  the second of two.
+- A record made ready by its timeout alone is a late record. The first stage
+  takes late records only when the picker is empty, no port register holds a
+  transfer, no relay record is ready and the write queue holds one entry at
+  most, and then only from the lowest group that has one, so a late record
+  never stands in front of a relay.
 - Retirement serves one record a cycle. It reads the record and tag macros
   (both ``fakeram_256x64``), which are not tied to the line buffers' phase.
   Allocation writes go through a four-entry queue that writes in cycles with
@@ -295,7 +309,10 @@ gated: the drain holds an offered AW or W until it is accepted. The request
 responder in ``crf_regs`` runs through a core reset and answers with PSLVERR
 meanwhile, so no APB access hangs. The full reset is ``rst_n`` and
 ``apb_rst_n`` low together, synchronised to ``clk``; it clears the drain, the
-epoch and the responder.
+epoch, the ``EPOCH`` written mark and the responder. Until the mark is set
+again, ``crf_regs`` refuses a ``CTRL`` write that sets ``enable`` or
+``active`` before it reaches the register bus. An ``EPOCH`` write goes to the
+epoch flop in ``crf_reset_ctrl``, which a core reset alone still advances.
 
 In ``scan_mode`` each synchroniser's output is replaced by its raw reset pin,
 so the tester controls the resets. Two timing modes are signed off: ``func``

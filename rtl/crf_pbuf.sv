@@ -274,7 +274,8 @@ module crf_pbuf (
   logic [9:0] outstanding;    // bursts accepted whose response is not in
   logic       response_counted;
 
-  assign axi_bready = relay_open;
+  // A full reset clears the drain too, so no response is taken while it lasts.
+  assign axi_bready = relay_open && !full_reset;
   assign response_counted = b_taken && outstanding != 10'd0;
 
   always_ff @(posedge gated_clk) begin

@@ -465,7 +465,7 @@ module buffers_tb;
     resp_due_chain = axi_bid;
     resp_due_error = axi_bresp[1];
     if (b_handshake) b_taken++;
-    if (axi_bready !== relay_open) fail("BREADY differs from the pacing flop");
+    if (axi_bready !== (relay_open && !full_reset)) fail("BREADY differs from the pacing flop, or is high in a full reset");
 
     // The record manager paces BREADY out of reset and holds it high in a
     // core reset; here it is low one cycle in three.

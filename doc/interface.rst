@@ -365,7 +365,9 @@ A timed-out record is not picked for retirement while a record that a write
 response or an acknowledgment made ready is waiting to be picked, or while
 either port has taken a transfer that is still on its way to the record flags.
 Timeouts therefore never delay a relay, and they retire in the gaps between
-relays, at most one every three cycles.
+relays, at most one every three cycles. While both ports take a transfer every
+four cycles without a break, as with one-beat frames at line rate, a timed-out
+record waits for the first gap.
 
 A stop for a write error or a timeout lands when the record retires, so
 headers of the chain accepted before then stand. A corrupt frame that also
@@ -566,7 +568,8 @@ has dropped its acknowledgment.
 Full reset (both): everything starts from its reset state, the drain and the
 epoch (0) included. Leaving a full reset does not advance the epoch, so
 ``STATUS`` reads 0x00010000 after it. An AXI4 transfer in progress is cut, so
-the host fabric must be reset with the block. The epoch and the generations
+the host fabric must be reset with the block, and ``axi_bready`` is low while
+the full reset lasts. The epoch and the generations
 start again from 0, while the successor, a node across the network, is
 normally not reset and may still send acknowledgments for frames from before
 the reset. The unit therefore refuses to enable a chain after a full reset
@@ -646,8 +649,8 @@ and are cleared by the core reset. A read-only field ignores writes.
      - ``EPOCH``
      - RW
      - 0
-     - bits 7:0 epoch; a write sets the epoch and the written mark (STATUS
-       bit 17); reads the current epoch
+     - bits 7:0 epoch; a write with ``apb_pstrb`` bit 0 set sets the epoch
+       and the written mark (STATUS bit 17); reads the current epoch
 
 Chain ``c`` (0 to ``CHAIN_COUNT`` - 1) has eight registers at
 ``0x100 + 0x20 * c`` and a share register at ``0x600 + 4 * c``.

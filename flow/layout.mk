@@ -12,6 +12,7 @@ OPENROAD := openroad
 PICTURE := doc/images/rotuma_crf_placed.png
 PICTURE_ROUTED := doc/images/rotuma_crf_routed.png
 PICTURE_WIDTH := 640
+PICTURE_DIR := $(BUILD_DIR)/pictures
 
 .PHONY: floorplan pdn place cts route eco gds picture picture-routed clock-report \
   signoff-timing signoff-full check-floorplan check-floorplan-negative layout-early
@@ -92,17 +93,18 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE).odb
 	@cat $(LAYOUT_DIR)/$(CLOCK_REPORT_STAGE)_clock.rpt
 
 # PICTURE
-# The viewer needs a display: offscreen drawing stands in for one.
-picture: $(LAYOUT_DIR)/3_place.def
-	@mkdir -p $(dir $(PICTURE))
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  $(OPENROAD) -gui flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1
+# Both pictures are drawn from the DEF: the placed one with the cells coloured by unit, the
+# routed one with the metal share of each signal layer.
+picture: $(LAYOUT_DIR)/3_place.def flow/picture.py
+	@mkdir -p $(dir $(PICTURE)) $(PICTURE_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$(PICTURE) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  python3 flow/picture.py > $(PICTURE_DIR)/picture.log 2>&1 || { tail -5 $(PICTURE_DIR)/picture.log >&2; exit 1; }
 	@test -s $(PICTURE)
 
-picture-routed: $(LAYOUT_DIR)/6_final.gds
-	@mkdir -p $(dir $(PICTURE_ROUTED))
-	FINAL_GDS=$< PICTURE_PNG=$(PICTURE_ROUTED) PICTURE_WIDTH=$(PICTURE_WIDTH) \
-	  $(KLAYOUT) -zz -r flow/picture_routed.py > $(LAYOUT_DIR)/picture_routed.log 2>&1
+picture-routed: $(LAYOUT_DIR)/6_final.def flow/picture.py
+	@mkdir -p $(dir $(PICTURE_ROUTED)) $(PICTURE_DIR)
+	PICTURE_STYLE=routed PICTURE_DEF=$< PICTURE_PNG=$(PICTURE_ROUTED) PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	  python3 flow/picture.py > $(PICTURE_DIR)/picture_routed.log 2>&1 || { tail -5 $(PICTURE_DIR)/picture_routed.log >&2; exit 1; }
 	@test -s $(PICTURE_ROUTED)
 
 # FLOORPLAN CHECK

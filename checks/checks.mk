@@ -219,11 +219,13 @@ clean::
 	rm -rf $(CHECK_DIR)
 
 # IR MAP
-# The worst static drop in each 2 um bin, from the sign-off run's pin voltages
-# at the typical corner's 0.70 V supply.
+# The worst static drop in each 2 um bin from the sign-off run's pin voltages, scaled in millivolts
+# and in percent of the 0.63 V supply at SS.
 IR_DIR ?= $(BUILD_DIR)/signoff_full/ir
 IR_PICTURE := doc/images/rotuma_crf_ir.png
+IR_SUPPLY := 0.63
+IR_PICTURE_WIDTH := 640
 
 .PHONY: ir-map
 ir-map:
-	python3 checks/ir_map.py $(IR_DIR) $(IR_PICTURE) 0.70
+	python3 checks/ir_map.py $(IR_DIR) $(IR_PICTURE) $(IR_SUPPLY) $(IR_PICTURE_WIDTH)

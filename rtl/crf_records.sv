@@ -479,11 +479,14 @@ module crf_records #(
     // Both port readies come from one flop. It falls on every take and stays
     // low for the two cycles after it, so at most one response and one
     // acknowledgment are between the ports and the picker. It rises again
-    // once every record that they made ready has left the first picker stage
-    // and the retirement read cannot be held up.
+    // once every record that they made ready has left the first picker stage.
     assign port_take = relay_open && (response_offered || ack_offered);
     assign slot_waiting = |(group_valid & ~group_taken);
-    assign open_next = !port_take && take_history == 2'd0 && !(|relay_ready) && !slot_waiting && queue_count < 3'd2 && retire_ready;
+    // While ack_out or the completion port holds retirement up, the ports go
+    // on at the paced rate. Otherwise two nodes that replicate to each other
+    // could each hold the other's acknowledgments behind their own ack_out.
+    assign open_next = !port_take && take_history == 2'd0
+                     && (!retire_ready || (!(|relay_ready) && !slot_waiting && queue_count < 3'd2));
 
     // The pacing flops run on the free clock, because a take must close the
     // ports at the edge it happens, whether or not the unit gate is open.

@@ -300,6 +300,9 @@ module records_tb;
     int          pacing_checks = 0;
     int          rises_checked = 0;
     bit          open_before = 1'b1;
+    bit retire_open_before = 1'b1;
+    int closed_run = 0;
+    int open_seen = 0;
 
     always @(posedge clk) begin
         int index;
@@ -490,7 +493,9 @@ module records_tb;
             if (u_records.pick_valid) begin
                 m_picked[int'(u_records.pick_index)] = 1'b1;
             end
-            if (relay_open && !open_before) begin
+            // While retirement is held by the output ports the readies go
+            // on at the paced rate, so acknowledgments never wait on ack_out.
+            if (relay_open && !open_before && retire_open_before) begin
                 rises_checked++;
                 for (int r = 0; r < 256; r++) begin
                     if (m_busy[r] && m_fresh[r] && !m_picked[r]) begin
@@ -499,6 +504,13 @@ module records_tb;
                 end
             end
             open_before = relay_open;
+            retire_open_before = retire_ready;
+            // The ports never stay shut, whatever the output ports do, or two
+            // nodes that acknowledge each other could wait on each other.
+            closed_run = relay_open ? 0 : closed_run + 1;
+            if (closed_run > 12) begin
+                fail($sformatf("port readies low for %0d cycles", closed_run));
+            end
             if (edge_count - last_take == 5) begin
                 pacing_checks++;
                 if (!opened_after_take && !stalled_after_take) begin
@@ -854,12 +866,17 @@ module records_tb;
         for (int k = 0; k < 8; k++) begin
             queue_response(10, 1'b0);
         end
-        step(40);
+        open_seen = 0;
+        repeat (40) begin
+            step();
+            if (relay_open && !retire_ready) open_seen++;
+        end
         if (completions_seen - count_mark != 3) begin
             fail($sformatf("%0d completions passed a stalled acknowledgment port, expected 3", completions_seen - count_mark));
         end
-        if (relay_open) begin
-            fail("ports open with the retirement path full");
+        // Responses and acknowledgments are still taken at the paced rate.
+        if (open_seen == 0) begin
+            fail("ports shut while the retirement path is full");
         end
         ack_out_tready = 1'b1;
         settle("stalled acknowledgment port");

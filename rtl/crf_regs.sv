@@ -49,7 +49,8 @@ module crf_regs #(
     logic        in_map;
     logic        control_write;  // chain CTRL write that sets enable or active
     logic        refused;
-    logic        epoch_marked;   // EPOCH written since the full reset
+    logic        epoch_marked;   // EPOCH written since the last reset
+    logic        epoch_refused;
     logic [11:2] word_addr;
     logic [31:0] own_rdata;
     logic        reset_copy;
@@ -110,12 +111,16 @@ module crf_regs #(
     end
 
     // CHAINS LOCKED UNTIL EPOCH WRITE
-    // After a full reset the epoch and the generations start again from 0,
-    // while the successor may still hold acknowledgments from before it. No
-    // chain starts until software has set a fresh epoch.
+    // After a reset the successor may still hold acknowledgments from before
+    // it, and after a full reset the generations start again from 0. No chain
+    // starts until software has set a fresh epoch.
     assign control_write = reg_write & reg_addr >= CHAIN_BASE & reg_addr < CHAIN_END & reg_addr[4:0] == 5'd0
                          & reg_wstrb[0] & (reg_wdata[0] | reg_wdata[2]);
-    assign refused = control_write & ~epoch_marked;
+    assign refused = control_write & ~epoch_marked | epoch_refused;
+
+    // A new epoch while records are allocated would leave their
+    // acknowledgments stale, so the write is taken only with every record free.
+    assign epoch_refused = reg_write & reg_addr == 12'h020 & reg_wstrb[0] & free_count != 9'd256;
 
     // ACCESS STEPS
     always_ff @(posedge gated_clk) begin
@@ -148,7 +153,7 @@ module crf_regs #(
     assign epoch_value = reg_wdata[7:0];
 
     always_ff @(posedge gated_clk) begin
-        if (full_reset) begin
+        if (full_reset || core_reset) begin
             epoch_marked <= 1'b0;
         end else if (epoch_write) begin
             epoch_marked <= 1'b1;

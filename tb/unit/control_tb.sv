@@ -305,13 +305,23 @@ module control_tb;
         expect_write(12'h028, 32'hFFFFFFFF, 4'hF, 1'b1);
         check(bus_strobes == 0, "unmapped write reached the register bus");
 
-        // Core reset alone, then with a drain. Both keep the written mark.
+        // Core reset alone, then with a drain. Each clears the written mark,
+        // so chains stay off until software writes the epoch again.
         core_reset_pulse(0);
-        expect_read(12'h004, 32'h00030001, 1'b0);
+        expect_read(12'h004, 32'h00010001, 1'b0);
         expect_read(12'h008, 32'h0, 1'b0);
         core_reset_pulse(12);
+        expect_read(12'h004, 32'h00010002, 1'b0);
+        expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000004, 4'hF, 1'b1);
+        expect_write(12'h020, 32'h00000002, 4'hF, 1'b0);
         expect_read(12'h004, 32'h00030002, 1'b0);
         expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000004, 4'hF, 1'b0);
+
+        // A new epoch is refused while any record is allocated.
+        free_count = 9'd255;
+        expect_write(12'h020, 32'h00000009, 4'hF, 1'b1);
+        check(epoch === 8'h02, "EPOCH write with a record allocated took effect");
+        free_count = 9'd256;
 
         // Accesses during a core reset end in error with no effect.
         expect_write(12'h008, 32'h0000005A, 4'hF, 1'b0);

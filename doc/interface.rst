@@ -361,11 +361,12 @@ and the chain stops. Its age counts ticks seen after its last response, so
 it retires on the fourth tick after that response. The tick counter starts
 from zero at the core reset and at every write of ``TICK_PERIOD``.
 
-A timed-out record is not picked for retirement while a record that a write
-response or an acknowledgment made ready is waiting to be picked, or while
-either port has taken a transfer that is still on its way to the record flags.
-Timeouts therefore never delay a relay, and they retire in the gaps between
-relays, at most one every three cycles. While both ports take a transfer every
+A timed-out record enters the picker only in a cycle in which no port
+transfer is on its way to the record flags, no record made ready by a response
+or an acknowledgment is ready or in the picker, no other timed-out record is
+in the picker, and the retirement path has room. Then the one in the lowest
+group of 16 enters. Timeouts therefore never delay a relay, and they retire in
+the gaps between relays, at most one every three cycles. While both ports take a transfer every
 four cycles without a break, as with one-beat frames at line rate, a timed-out
 record waits for the first gap.
 
@@ -409,18 +410,33 @@ make two records ready in one cycle. To hold every relay within its bound, the
 unit paces the two inputs that make records ready. Outside a core reset and
 its drain, ``axi_bready`` and ``ack_in_tready`` are equal, and:
 
-- after each edge at which either port takes a transfer, both are low for at
-  least the next three cycles, so at most one write response and one
-  acknowledgment are between the ports and the picker at a time;
-- they rise only when no record made ready by an earlier transfer is still
-  waiting to be picked;
-- with ``ack_out_tready`` and ``cpl_tready`` high, they are high again no
-  later than the fifth cycle after a take.
+- after each edge at which either port takes a transfer, both are low for the
+  next three cycles, so at most one write response and one acknowledgment are
+  between the ports and the picker at a time;
+- while the ack-out and completion queues have room, they rise again only
+  once every record made ready by an earlier transfer has been taken by the
+  second picker stage; with ``ack_out_tready`` and ``cpl_tready`` high this
+  is no later than the fifth cycle after a take;
+- while ``ack_out_tready`` or ``cpl_tready`` keeps those queues full, they
+  rise again on the fourth cycle after a take, whatever waits in the picker.
 
-Each port thus takes at most one transfer every four cycles. A 4 KB write
-needs one response and one acknowledgment every 65 cycles. Frames of one to
-three beats, sent back to back for longer than the fabric and the records can
-absorb, are slowed to about one every four cycles by this pacing.
+The last rule keeps acknowledgment intake independent of ``ack_out``. Two
+nodes that replicate to each other would otherwise each hold the other's
+acknowledgments behind their own ``ack_out`` for ever.
+
+Each port thus takes at most one transfer every four cycles, and a transfer
+offered while the readies are low waits for them. A take closes the ports at
+the edge it happens, so the two input valids reach the pacing flop through
+one gate; it is the only stream input that meets logic before a register. A
+4 KB write needs one response and one acknowledgment every 65 cycles. Frames
+of one to three beats, sent back to back for longer than the fabric and the
+records can absorb, are slowed to one every four cycles, and to one every
+eight when each is split at a 4 KB boundary.
+
+The statement's ack relay bound counts from the moment the write response is
+in. We read that as the handshake that takes it: a response offered while the
+readies are low is not yet in, and waits at most four cycles with
+``ack_out_tready`` and ``cpl_tready`` high.
 
 Record shares
 -------------
@@ -455,17 +471,15 @@ Where requests meet
      - both are taken; the record becomes ready exactly once
    * - two records become ready in one cycle
      - both retire, one a cycle; the order is free
-   * - write response or acknowledgment offered within three cycles of a
-       take on either port
-     - waits with ready low (relay pacing)
+   * - write response or acknowledgment offered while the readies are low
+     - waits for them (relay pacing)
    * - timeout tick while relays are pending
      - the timed-out records retire after the pending relays
    * - write to a chain's ``CTRL`` setting ``enable`` or ``active`` after a
-       full reset, before any write to ``EPOCH``
+       core or full reset, before any write to ``EPOCH``
      - ends with PSLVERR and has no effect
-   * - write to ``EPOCH`` while records are allocated
-     - taken; acknowledgments of those records then carry the old epoch and
-       are dropped as stale
+   * - write to ``EPOCH`` while any record is allocated
+     - ends with PSLVERR and has no effect
    * - acknowledgment for a record in the cycle it retires or is freed
      - dropped and counted as stale
    * - write response for the last record of a chain's response list in the
@@ -552,10 +566,12 @@ Core reset (``rst_n`` alone):
   AWs not yet offered are dropped, and
   ``axi_bready`` stays high until every outstanding response is in.
 - The core stays in reset until ``rst_n`` is high and the drain is done. All
-  records, chain contexts, counters and registers on ``clk`` return to their
-  reset values.
+  records, chain contexts, counters and registers on ``clk`` but the epoch
+  return to their reset values.
 - The epoch advances by one when the core leaves reset, so acknowledgments for
-  frames sent before the reset are dropped as stale.
+  frames sent before the reset are dropped as stale. The epoch is the one
+  register on ``clk`` that keeps its value. The written mark (``STATUS`` bit
+  17) is cleared, so no chain is enabled until software writes ``EPOCH``.
 - APB accesses to core registers during the core reset end with PSLVERR and
   have no effect.
 - After the core leaves reset, ingress drops beats until a start of frame.
@@ -572,12 +588,16 @@ the host fabric must be reset with the block, and ``axi_bready`` is low while
 the full reset lasts. The epoch and the generations
 start again from 0, while the successor, a node across the network, is
 normally not reset and may still send acknowledgments for frames from before
-the reset. The unit therefore refuses to enable a chain after a full reset
-until software has written ``EPOCH``: a write to a chain's ``CTRL`` that sets
-``enable`` or ``active`` ends with PSLVERR and has no effect until then.
-Software keeps the last epoch it used and writes the next one (modulo 256), so
+the reset. The unit therefore refuses to enable a chain after any core or full
+reset until software has written ``EPOCH``: a write to a chain's ``CTRL`` with
+``apb_pstrb`` bit 0 set and data bit 0 (``enable``) or 2 (``active``) set ends
+with PSLVERR, and no field of it is written, until then. Software keeps the
+last epoch it wrote, in memory that outlives the block's resets, and after
+every reset writes the next one (modulo 256) before it enables a chain, so
 every acknowledgment from before the reset carries another epoch and is
-dropped as stale. A core reset alone keeps the written mark. The two resets
+dropped as stale. After a power-up, when no earlier epoch is known, software
+takes the epoch from a boot counter kept elsewhere, or waits until no
+acknowledgment from the node's earlier life can still arrive. The two resets
 may overlap only for a full reset: any overlap longer than three ``clk``
 cycles can act as one.
 
@@ -614,7 +634,7 @@ and are cleared by the core reset. A read-only field ignores writes.
      - RO
      - 0x00010000 at epoch 0
      - bits 7:0 epoch, bits 16:8 free records, bit 17 epoch written since
-       the full reset
+       the last core or full reset
    * - 0x008
      - ``TICK_PERIOD``
      - RW
@@ -650,7 +670,8 @@ and are cleared by the core reset. A read-only field ignores writes.
      - RW
      - 0
      - bits 7:0 epoch; a write with ``apb_pstrb`` bit 0 set sets the epoch
-       and the written mark (STATUS bit 17); reads the current epoch
+       and the written mark (STATUS bit 17); a write while any record is
+       allocated ends with PSLVERR and has no effect; reads the current epoch
 
 Chain ``c`` (0 to ``CHAIN_COUNT`` - 1) has eight registers at
 ``0x100 + 0x20 * c`` and a share register at ``0x600 + 4 * c``.
@@ -708,8 +729,9 @@ Latency and throughput
 ----------------------
 
 Throughput is one beat a cycle in and out. A 4 KB write is 65 beats and takes
-65 cycles, and frames of any length follow each other without a gap cycle,
-while records are free. Records cover the acknowledgment round trip: at line
+65 cycles, and frames of any length follow each other without a gap cycle
+while records are free and the fabric can hold the write responses that relay
+pacing keeps waiting (see Relay pacing for frames of one to three beats). Records cover the acknowledgment round trip: at line
 rate 256 records last 512 cycles (483 ns) of one-beat frames and 16,640
 cycles (15.7 us) of 4 KB frames, and a chain's share covers its own part of
 that.

@@ -371,3 +371,180 @@ record, a stop meeting an acceptance, repeated stops, a write of 0 to
 ``active``, tick phase, APB accesses around either reset, and a write
 response on the edge of a core reset. Each now has a row in the table of
 outcomes where requests meet.
+
+Review of the frozen design
+---------------------------
+
+The routed layout of the frozen RTL was read as a block owner's hand-off. The
+functional rows changed the RTL after the freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Records 1 and 3 have their acknowledgments and wait for responses,
+       records 2 and 4 have their responses and wait for acknowledgments. The
+       response for 1 and the acknowledgment for 2 are taken at edge t, those
+       for 3 and 4 at t+1. Retiring one a cycle, the fourth relays 7 cycles
+       after it was complete, and a timeout tick adds more. The bound had
+       been made conditional (row C8).
+     - serious
+     - Relay pacing of ``axi_bready`` and ``ack_in_tready`` from one flop;
+       timed-out records enter the picker only when no relay is on its way.
+       The unconditional 6-cycle bound is back in the specification.
+     - ``relay`` and a relay monitor in every bench run; record unit bench
+       (every relay, pacing at every take)
+   * - F2
+     - Write P takes record 0 and is forwarded; both resets; the chain is
+       enabled again; write Q takes record 0 with the same generation and
+       epoch; P's late acknowledgment completes Q.
+     - serious
+     - No chain can be enabled after a reset until software writes
+       ``EPOCH`` (STATUS bit 17), and software writes a new epoch after every
+       reset.
+     - ``core_reset`` (epoch case); control unit bench
+   * - F3
+     - The front end's placement bases were declared from bit 6, so the
+       register-by-register comparison could not pair them and an
+       equivalence exception stood in for a naming choice.
+     - minor
+     - Declared from bit 0 as line addresses; the exception is gone.
+     - sign-off ``rtl`` check
+   * - F4
+     - The latest ``clk`` sink arrived 407.9 ps after the clock pin at SS,
+       against 350.
+     - serious
+     - See the clock tree rows of the run records.
+     - own clock report
+   * - F5
+     - The routed layout filled 50.4% of a core sized from the synthesized
+       netlist.
+     - minor
+     - The core is sized from the routed area at 47%, capped by the die-area
+       goal; the own check holds 47% within one point.
+     - own utilisation check (and its failing case)
+   * - F6
+     - The plan kept the estimate of 50,000 cells against about 82,000
+       synthesized.
+     - minor
+     - The plan states the measured counts by unit and the reasons.
+     - ``make synth-units``
+   * - F7
+     - The sign-off record listed no paths.
+     - minor
+     - Each closure record gives the worst paths at SS and FF and the reason
+       for each check that was not applicable.
+     - runs/
+   * - F8
+     - The pictures were grey, washed out or without a scale.
+     - minor
+     - Cells coloured by unit, macros named, IR map with a scale in mV.
+     - ``make picture``, ``make ir-map``
+
+Review of the changed plan after the freeze
+-------------------------------------------
+
+A reader with only the statement of work, the specification and the plan
+worked cases through the relay pacing and the epoch rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Node A forwards chain X to B and B forwards chain Y to A. B's
+       ``ack_out`` is held for a while, its picker stops, and pacing holds
+       its ``ack_in_tready`` low; A's acknowledgments back up and A does the
+       same. Once the hold ends, neither takes the other's acknowledgments.
+     - serious
+     - While ``ack_out_tready`` or ``cpl_tready`` keeps the retirement queues
+       full, the ports go on at the paced rate whatever waits in the picker.
+     - record unit bench (stalled ``ack_out``: ports still open; ports never
+       low for more than 12 cycles)
+   * - D2
+     - "Waiting to be picked" could mean chosen by the first picker stage;
+       then a timed-out record could pass a relay at the second stage.
+     - serious
+     - Specified as taken by the second stage; a timed-out record enters
+       only an empty picker.
+     - record unit bench (rise check at every rise)
+   * - D3
+     - A ready flop that sees a take only from registered inputs falls a
+       cycle late and lets a third transfer in.
+     - serious
+     - The two input valids reach the pacing flop through one gate; stated
+       as the one exception to registering stream inputs first.
+     - record unit bench (three low cycles after every take)
+   * - D4
+     - Back-to-back frames of one to three beats need a response and an
+       acknowledgment every two to four cycles; pacing takes one of each
+       every four, so they slow down once the records are used up.
+     - serious
+     - No change to the design: the statement fixes throughput by the 4 KB
+       write, which needs a relay every 65 cycles. The short-frame rates
+       are stated in the specification.
+     - ``workload`` (65 cycles per 4 KB write)
+   * - D5
+     - Counted from when a response is offered, pacing can push a relay past
+       6 cycles.
+     - serious
+     - The specification reads "once the write response is in" as its
+       handshake, and states the wait at the port (at most four cycles with
+       the outputs ready).
+     - ``relay``
+   * - D6
+     - Software writes epoch 5, a core reset advances it to 6, a full reset
+       follows, and software writes 6 again: an acknowledgment from before
+       the full reset matches.
+     - serious
+     - Every core reset clears the written mark too, so software writes the
+       epoch after every reset and always owns its value.
+     - control unit bench; ``core_reset``
+   * - D7
+     - An ``EPOCH`` write while records are allocated, with ``TICK_PERIOD``
+       at 0, leaves those records waiting for ever.
+     - serious
+     - Refused with PSLVERR unless all 256 records are free.
+     - control unit bench
+   * - D8
+     - The core-reset text returned every register to its reset value and
+       also advanced the epoch.
+     - minor
+     - The epoch is stated as the one register that keeps its value.
+     - control unit bench
+   * - D9
+     - The refused ``CTRL`` write was not defined by strobe and bits.
+     - minor
+     - Defined: ``apb_pstrb`` bit 0 with data bit 0 or 2 set; no field is
+       written.
+     - control unit bench
+   * - D10
+     - The timeout rate followed from other rules and could starve.
+     - minor
+     - The admission rule is stated. Under takes every four cycles without a
+       break a timed-out record waits for the first gap; listed as a known
+       weakness.
+     - ``relay`` (timeout tick with relays pending)
+   * - D11
+     - Some pacing rules named internal state, and offers in the fourth
+       cycle were not covered by the table of meeting requests.
+     - minor
+     - Rules restated by queue state; the table row covers every offer while
+       the readies are low.
+     - ``relay``
+   * - D12
+     - The plan did not name the pacing or the epoch's owner.
+     - minor
+     - Unit table updated.
+     - none

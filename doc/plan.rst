@@ -65,6 +65,78 @@ chain context, against the 500 planned, and about 75,000 cells that do not
 depend on the count, so ``CHAIN_COUNT`` is 8, the nearest the range comes to
 the planned 50,000 cells.
 
+Size
+----
+
+The planned 50,000 cells rested on about 16,000 flops at some three cells a
+flop. The RTL holds 21,800 flops, and synthesis gives about four cells a flop,
+because nearly every register has a load enable (a register-level clock gate
+or a multiplexer) and the wide buses get repeaters. Our estimate is therefore
+86,000 synthesized cells, and about 110,000 placed once taps, port buffers,
+hold buffers and the clock tree are in. The table gives the count by unit
+from ``make synth-units`` on the RTL after the review of the frozen design
+(units kept as modules, which adds about 1% against the flat netlist of
+85,476 cells).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned flops
+     - flops
+     - cells
+     - where the difference comes from
+   * - ``crf_records``
+     - 3,800
+     - 8,358
+     - 41,327
+     - 27 flops of state for each of 256 records (6,912), each with its own
+       tag compare and enables; per-chain lists, both pickers, pacing
+   * - ``crf_pbuf``
+     - not given
+     - 3,943
+     - 11,851
+     - line packing and a three-entry W queue of 512 bits behind the
+       macros, AW and W generation
+   * - ``crf_fbuf``
+     - not given
+     - 3,529
+     - 10,609
+     - line packing, read-slice register and a three-entry egress queue
+   * - ``crf_ingress``
+     - 1,030
+     - 3,268
+     - 8,992
+     - the beat is held in the skid buffer and in each of four stages, not
+       in two registers
+   * - ``crf_order``
+     - 1,440
+     - 1,605
+     - 7,922
+     - as planned in flops; about 930 cells a chain with the counters
+   * - ``crf_crc32c``
+     - 100
+     - 96
+     - 3,072
+     - fewer XOR cells than the 5,000 to 8,000 planned
+   * - ``crf_ackpath``
+     - not given
+     - 848
+     - 2,107
+     - acknowledgment intake register, ack-out and completion queues
+   * - ``crf_regs``, ``crf_apb``, ``crf_reset_ctrl``, top
+     - not given
+     - about 250
+     - 658
+     - as planned
+
+Area that serves no function was looked for. The taps are placed with a tap
+distance of 25 um. With 50 um the floorplan check found 23,113 cells farther
+than the kit's 30 um latch-up reach from a tap in their own row, so the
+setting stays. Synthesis leaves one tie cell. The
+register-level gates drive three to six flops each, with no buffer behind
+them.
+
 Front-end pipeline
 ------------------
 

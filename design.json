@@ -69,7 +69,7 @@
       "+test=idle",
       "+test=load25",
       "+test=ordering",
-      "+test=stalls +seed=2"
+      "+test=relay"
     ]
   },
   "spec": "doc/interface.rst",

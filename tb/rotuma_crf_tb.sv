@@ -119,6 +119,7 @@ module rotuma_crf_tb;
   localparam bit [11:0] REG_STRAY       = 12'h014;
   localparam bit [11:0] REG_BAD_CHAIN   = 12'h018;
   localparam bit [11:0] REG_COMPLETIONS = 12'h01C;
+  localparam bit [11:0] REG_EPOCH       = 12'h020;
   localparam bit [11:0] CH_CTRL         = 12'h00;
   localparam bit [11:0] CH_EXPECTED     = 12'h04;
   localparam bit [11:0] CH_SUCCESSOR    = 12'h08;
@@ -146,15 +147,14 @@ module rotuma_crf_tb;
   bit      checks_on = 1'b0;
   bit      full_reset_active = 1'b1;
   longint  watchdog_limit = 400000;
+  int      seed = 1;
 
   // CLOCKS
   initial begin
     real period;
-    int seed;
     realtime apb_phase;
 
     period = 0.943;
-    seed = 1;
     void'($value$plusargs("period_ns=%f", period));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
@@ -206,7 +206,7 @@ module rotuma_crf_tb;
   int  ack_with_b_pct = 0;
   bit  ack_poisoned = 1'b0;
   bit  bound_forward_latency = 1'b0;
-  bit  bound_ack_latency = 1'b0;
+  int  timeout_slack = 16;
   bit  image_valid = 1'b1;
 
   // MODEL STATE
@@ -228,6 +228,8 @@ module rotuma_crf_tb;
   int unsigned stale_max;
   bit [31:0]   tick_period;
   bit [7:0]    epoch;
+  bit          epoch_written;
+  bit [7:0]    epoch_used;         // last epoch software wrote, kept through every reset
 
   tb_frame     live[bit [39:0]];
   tb_frame     chain_live[CHAIN_COUNT][$];
@@ -267,6 +269,8 @@ module rotuma_crf_tb;
   bit          plan_drop_ack[bit [63:0]];
   bit          plan_ack_with_b[bit [63:0]];
   bit          plan_slow_response[bit [63:0]];
+  bit          plan_hold_response[bit [63:0]];
+  bit          plan_hold_ack[bit [63:0]];
   int          slow_response_delay = 100;
 
   // outcomes seen per record: bit 0 acknowledged, 1 tail, 2 corrupt, 3 write error, 4 timeout
@@ -281,6 +285,17 @@ module rotuma_crf_tb;
   // measurements
   int          max_forward_latency;
   int          max_ack_latency;
+  int          max_relay_any;
+  int          relays_bound;
+  int          relays_free;
+  int          relay_histogram[16];
+  longint      ready_low_cycle;    // last edge with ack_out_tready or cpl_tready low
+  longint      take_cycle;         // last edge at which a response or acknowledgment was taken
+  bit          paced_rose;
+  int          pair_takes;         // edges at which both ports took a transfer
+  int          takes_total;        // edges at which either port took a transfer
+  int          max_timeout_late;   // cycles past the fourth tick
+  bit          queues_full;        // set by a test while the completion queue is surely full
   longint      rx_first_header;
   longint      rx_last_beat;
   longint      fwd_first_beat;
@@ -296,7 +311,6 @@ module rotuma_crf_tb;
   longint      reset_edge;
   bit          core_flushed;
   int          core_exits;
-  longint      last_exit_cycle;
 
   // HANDSHAKE FLAGS FOR THE DRIVERS
   bit rx_hs, ackin_hs, b_hs;
@@ -305,7 +319,6 @@ module rotuma_crf_tb;
   bit [511:0] prev_fwd_data;
   bit prev_ackout_valid, prev_ackout_ready;
   bit [63:0] prev_ackout_data;
-  longint ackout_first_valid;
   bit prev_cpl_valid, prev_cpl_ready;
   bit [127:0] prev_cpl_data;
   bit prev_aw_valid, prev_aw_ready;
@@ -409,6 +422,7 @@ module rotuma_crf_tb;
     model_clear_records();
     model_clear_registers();
     epoch = 8'd0;
+    epoch_written = 1'b0;
     by_tag.delete();
     foreach (aw_expect[c])
       aw_expect[c].delete();
@@ -446,6 +460,14 @@ module rotuma_crf_tb;
     addr[1:0] = 2'b00;
     if (addr == REG_TICK_PERIOD) begin
       tick_period = merge_strobes(tick_period, data, strb);
+      return;
+    end
+    if (addr == REG_EPOCH) begin
+      if (strb[0]) begin
+        epoch = data[7:0];
+        epoch_written = 1'b1;
+        epoch_used = epoch;
+      end
       return;
     end
     if (addr >= 12'h600 && addr < 12'h600 + 12'(4 * CHAIN_COUNT)) begin
@@ -607,6 +629,10 @@ module rotuma_crf_tb;
       f.ack_with_response = 1'b1;
     if (plan_slow_response.exists(f.sender_tag))
       f.slow_response = 1'b1;
+    if (plan_hold_response.exists(f.sender_tag))
+      f.hold_response = 1'b1;
+    if (plan_hold_ack.exists(f.sender_tag))
+      f.hold_ack = 1'b1;
     live[{8'(chain), seq}] = f;
     chain_live[chain].push_back(f);
     by_tag[f.sender_tag] = f;
@@ -863,7 +889,9 @@ module rotuma_crf_tb;
       ok = status == 0 || status == 3;
     else
       ok = status == 3 && tick_period != 0;
-    if (status == 3 && (waited < 3 * longint'(tick_period) || waited > 4 * longint'(tick_period) + 16))
+    if (status == 3 && waited - 4 * longint'(tick_period) > longint'(max_timeout_late))
+      max_timeout_late = int'(waited - 4 * longint'(tick_period));
+    if (status == 3 && (waited < 3 * longint'(tick_period) || waited > 4 * longint'(tick_period) + longint'(timeout_slack)))
       ok = 1'b0;
     if (!ok) begin
       $sformat(text, "completion of chain %0d seq %0d has status %0d (corrupt %0d, write error %0d, tail %0d, ack %0d, %0d cycles after its last response)",
@@ -914,10 +942,8 @@ module rotuma_crf_tb;
     end
   endfunction
 
-  function automatic void check_ack_out(bit [63:0] tag, longint first_valid);
+  function automatic void check_ack_out(bit [63:0] tag);
     tb_frame f;
-    longint event_cycle;
-    int latency;
     string text;
 
     if (!by_tag.exists(tag)) begin
@@ -941,16 +967,62 @@ module rotuma_crf_tb;
       fail(text);
       return;
     end
+  endfunction
+
+  // ACK RELAY
+  // The monitor samples registered outputs one edge after the edge that
+  // loaded them, so a beat first seen at edge k was loaded at edge k - 1.
+  // While a downstream ready keeps a queue full the ports still take a
+  // transfer every four cycles, so ready records pile up behind the stall.
+  // At most 256 wait, and they drain at no less than one every two cycles
+  // once both readies are high, so the bound is judged only for events
+  // taken after both readies have been high for 520 edges.
+  localparam longint RELAY_HISTORY = 520;
+  function automatic void check_relay(bit [63:0] tag, longint loaded);
+    tb_frame f;
+    longint event_cycle;
+    int latency;
+    bit bound;
+    string text;
+
+    if (!by_tag.exists(tag))
+      return;
+    f = by_tag[tag];
+    if (f.relay_cycles >= 0 || f.bursts_done != f.bursts)
+      return;
     event_cycle = f.last_response_cycle;
     if (!f.tail && f.ack_cycle > event_cycle)
       event_cycle = f.ack_cycle;
-    latency = int'(first_valid - event_cycle);
+    latency = int'(loaded - event_cycle);
+    bound = ready_low_cycle < event_cycle - RELAY_HISTORY;
+    f.relay_cycles = latency;
+    f.relay_bound = bound;
+    if (latency > max_relay_any)
+      max_relay_any = latency;
+    if (!bound) begin
+      relays_free++;
+      return;
+    end
+    relays_bound++;
+    relay_histogram[(latency < 15) ? latency : 15]++;
     if (latency > max_ack_latency)
       max_ack_latency = latency;
-    if (bound_ack_latency && latency > 6) begin
-      $sformat(text, "ack relay of chain %0d seq %0d took %0d cycles", f.chain, f.seq, latency);
+    if (latency > 6) begin
+      $sformat(text, "ack relay of chain %0d seq %0d record %0d took %0d cycles with both readies high (event at edge %0d)",
+               f.chain, f.seq, f.index, latency, event_cycle);
       fail(text);
     end
+  endfunction
+
+  function automatic void report_relays();
+    string text;
+    text = "";
+    for (int k = 0; k < 16; k++)
+      if (relay_histogram[k] > 0)
+        text = {text, $sformatf(" %0d:%0d", k, relay_histogram[k])};
+    $display("ack relay: %0d relays with both readies high, worst %0d cycles (by cycles:%s); %0d with a ready low, worst overall %0d",
+             relays_bound, max_ack_latency, text, relays_free, max_relay_any);
+    $display("FIGURE ack_relay_cycles %0d", max_ack_latency);
   endfunction
 
   // MONITOR
@@ -980,6 +1052,8 @@ module rotuma_crf_tb;
     prev_cpl_ready = 1'b0;
     prev_aw_ready = 1'b0;
     prev_w_ready = 1'b0;
+    take_cycle = -100;
+    ready_low_cycle = cycle;
   endfunction
 
   task automatic monitor_edge();
@@ -994,6 +1068,7 @@ module rotuma_crf_tb;
       core_window = 1'b1;
       reset_edge = cycle;
       core_flushed = 1'b0;
+      take_cycle = -100;
     end
     if (core_window && core_flushed && rst_n === 1'b1 && (ack_in_tready === 1'b1 || rx_tready === 1'b1)) begin
       exiting = 1'b1;
@@ -1007,11 +1082,7 @@ module rotuma_crf_tb;
           || ack_out_tvalid !== 1'b0 || cpl_tvalid !== 1'b0)
         fail($sformatf("stream port valid or ready not low %0d edges into a core reset", cycle - reset_edge + 1));
     end else if (!in_window) begin
-      if (ack_in_tready !== 1'b1)
-        fail($sformatf("ack_in_tready low outside a core reset (%0d edges after the last one, rx_tready %b)",
-                       cycle - last_exit_cycle, rx_tready));
-      if (axi_bready !== 1'b1)
-        fail("axi_bready low outside a core reset");
+      monitor_pacing();
       if ($isunknown({rx_tready, fwd_tvalid, ack_out_tvalid, cpl_tvalid, axi_awvalid, axi_wvalid}))
         fail($sformatf("control output unknown: rx_tready %b fwd_tvalid %b ack_out_tvalid %b cpl_tvalid %b awvalid %b wvalid %b",
                        rx_tready, fwd_tvalid, ack_out_tvalid, cpl_tvalid, axi_awvalid, axi_wvalid));
@@ -1043,6 +1114,7 @@ module rotuma_crf_tb;
     // synchroniser's cycles, so nothing is credited until it has left reset.
     if ((!gated || exiting) && !full_reset_active) begin
       monitor_forward();
+      monitor_relay();
       monitor_ack_out();
       monitor_completion();
     end
@@ -1069,14 +1141,23 @@ module rotuma_crf_tb;
     if (core_window && !core_flushed && cycle >= reset_edge + 3)
       core_flush();
 
+    // pacing and relay history
+    if (ack_out_tready !== 1'b1 || cpl_tready !== 1'b1)
+      ready_low_cycle = cycle;
+    if (!in_window && (ackin_hs || b_hs)) begin
+      take_cycle = cycle;
+      paced_rose = 1'b0;
+      takes_total++;
+      if (ackin_hs && b_hs)
+        pair_takes++;
+    end
+
     // previous values
     prev_fwd_valid = fwd_tvalid === 1'b1;
     prev_fwd_ready = fwd_tready;
     prev_fwd_data = fwd_tdata;
     prev_fwd_last = fwd_tlast;
     prev_fwd_user = fwd_tuser;
-    if (ack_out_tvalid === 1'b1 && !(prev_ackout_valid && !prev_ackout_ready))
-      ackout_first_valid = cycle;
     prev_ackout_valid = ack_out_tvalid === 1'b1;
     prev_ackout_ready = ack_out_tready;
     prev_ackout_data = ack_out_tdata;
@@ -1152,7 +1233,30 @@ module rotuma_crf_tb;
 
   task automatic monitor_ack_out();
     if (ack_out_tvalid === 1'b1 && ack_out_tready)
-      check_ack_out(ack_out_tdata, (prev_ackout_valid && !prev_ackout_ready) ? ackout_first_valid : cycle);
+      check_ack_out(ack_out_tdata);
+  endtask
+
+  task automatic monitor_relay();
+    if (ack_out_tvalid === 1'b1 && !(prev_ackout_valid && !prev_ackout_ready))
+      check_relay(ack_out_tdata, cycle - 1);
+  endtask
+
+  // Relay pacing: axi_bready and ack_in_tready move together, stay low for
+  // three cycles after a take on either port, and are high again by the
+  // fifth cycle while both downstream readies are high.
+  task automatic monitor_pacing();
+    longint since;
+    if (axi_bready !== ack_in_tready)
+      fail($sformatf("axi_bready %b and ack_in_tready %b differ outside a core reset", axi_bready, ack_in_tready));
+    since = cycle - take_cycle;
+    if (since >= 1 && since <= 3 && (axi_bready !== 1'b0 || ack_in_tready !== 1'b0))
+      fail($sformatf("axi_bready %b ack_in_tready %b in cycle %0d after a take", axi_bready, ack_in_tready, since));
+    if (ack_in_tready === 1'b1 && axi_bready === 1'b1)
+      paced_rose = 1'b1;
+    if (since == 5 && !paced_rose && ready_low_cycle < take_cycle - RELAY_HISTORY)
+      fail("axi_bready and ack_in_tready still low in the fifth cycle after a take, downstream readies high");
+    if (since == 4 && queues_full && !paced_rose)
+      fail("axi_bready and ack_in_tready still low in the fourth cycle after a take, completion queue full");
   endtask
 
   task automatic monitor_completion();
@@ -1311,9 +1415,9 @@ module rotuma_crf_tb;
     model_clear_records();
     model_clear_registers();
     epoch = epoch + 8'd1;
+    epoch_written = 1'b0;
     core_window = 1'b0;
     core_exits++;
-    last_exit_cycle = cycle;
   endtask
 
   // DRIVERS
@@ -1413,7 +1517,8 @@ module rotuma_crf_tb;
       return;
 
     for (int id = 0; id < 256; id++)
-      if (b_done[id].size() > 0 && b_done[id][0].aw_done && (b_done[id][0].due_cycle <= cycle || b_batch > 0))
+      if (b_done[id].size() > 0 && b_done[id][0].aw_done && (b_done[id][0].due_cycle <= cycle || b_batch > 0)
+          && !b_done[id][0].frame.hold_response)
         candidates.push_back(id);
     if (candidates.size() == 0) begin
       if (b_batch > 0 && b_done_total == 0) begin
@@ -1465,7 +1570,7 @@ module rotuma_crf_tb;
           continue;
         if (succ_wait_b[i] && cycle - succ_due[i] < 400)
           continue;
-        if (succ_frame[i] != null && int'(succ_frame[i].chain) == ack_hold_chain)
+        if (succ_frame[i] != null && (int'(succ_frame[i].chain) == ack_hold_chain || succ_frame[i].hold_ack))
           continue;
         due_list.push_back(i);
         if (ack_in_order)
@@ -1602,12 +1707,22 @@ module rotuma_crf_tb;
   endtask
 
   // TEST HELPERS
+  function automatic bit [31:0] status_value(int free_records = RECORDS);
+    return {14'd0, epoch_written, 9'(free_records), epoch};
+  endfunction
+
+  // Software keeps the last epoch it wrote and writes the next one after
+  // every reset, so acknowledgments from before the reset are stale.
+  task automatic write_epoch();
+    reg_write(REG_EPOCH, {24'd0, epoch_used + 8'd1});
+  endtask
+
   task automatic tick(int count = 1);
     repeat (count) @(posedge clk);
     #(drive_delay * 0.5);
   endtask
 
-  task automatic wait_core_running(int limit = 2000);
+  task automatic wait_core_running(int limit = 2000, bit epoch_write = 1'b1);
     int waited;
     waited = 0;
     while (ack_in_tready !== 1'b1 || core_window) begin
@@ -1618,10 +1733,14 @@ module rotuma_crf_tb;
         return;
       end
     end
+    if (epoch_write)
+      write_epoch();
   endtask
 
   task automatic full_reset(realtime length = 40.0);
     int waited;
+    int edges;
+    realtime start;
     full_reset_active = 1'b1;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
@@ -1635,7 +1754,19 @@ module rotuma_crf_tb;
     rx_gap_left = 0;
     model_full_reset();
     image_valid = 1'b0;
-    #(length);
+
+    // axi_bready low once the reset has passed its synchronisers
+    start = $realtime;
+    edges = 0;
+    while ($realtime + clk_period < start + length) begin
+      @(posedge clk);
+      edges++;
+      if (edges >= 8 && axi_bready !== 1'b0) begin
+        fail($sformatf("axi_bready %b %0d clk edges into a full reset", axi_bready, edges));
+        break;
+      end
+    end
+    #(start + length - $realtime);
     rst_n = 1'b1;
     apb_rst_n = 1'b1;
     waited = 0;
@@ -1785,7 +1916,7 @@ module rotuma_crf_tb;
     value.push_back(completion_count);
     name.push_back("COMPLETIONS");
     addr.push_back(REG_STATUS);
-    value.push_back({15'd0, 9'd256, epoch});
+    value.push_back(status_value());
     name.push_back("STATUS");
     for (int i = 0; i < addr.size(); i++)
       reg_expect(addr[i], value[i], name[i]);
@@ -1826,6 +1957,8 @@ module rotuma_crf_tb;
     reg_expect(REG_ID, ID_VALUE, "ID");
     reg_expect(REG_CHAINS, CHAIN_COUNT, "CHAINS");
     reg_expect(REG_STATUS, 32'h0001_0000, "STATUS");
+    write_epoch();
+    reg_expect(REG_STATUS, status_value(), "STATUS after the EPOCH write");
   endtask
 
   task automatic set_quiet_knobs();
@@ -1857,7 +1990,6 @@ module rotuma_crf_tb;
     rx_beats_counted = 0;
     fwd_beats_counted = 0;
     max_forward_latency = 0;
-    max_ack_latency = 0;
   endtask
 
   function automatic bit [47:0] random_offset(int window_lines);
@@ -1876,7 +2008,6 @@ module rotuma_crf_tb;
     ack_delay_min = 4;
     ack_delay_max = 30;
     bound_forward_latency = 1'b1;
-    bound_ack_latency = 1'b1;
     tick(20);
 
     frames = 160;
@@ -1894,7 +2025,6 @@ module rotuma_crf_tb;
       per_write_rx = per_write_fwd;
     $display("FIGURE cycles_per_write %0d", per_write_rx);
     $display("FIGURE forward_latency_cycles %0d", max_forward_latency);
-    $display("FIGURE ack_relay_cycles %0d", max_ack_latency);
     if (per_write_rx > 65)
       fail($sformatf("%0d cycles per 4 KB write, expected 65", per_write_rx));
     check_counters(4);
@@ -2024,7 +2154,7 @@ module rotuma_crf_tb;
         reg_expect(chain_reg(0, CH_DISCARDED), 32'd0, "DISCARDED of chain 0 behind a share of 0");
         reg_expect(chain_reg(1, CH_DISCARDED), 32'd0, "DISCARDED of chain 1 at a share of 0");
         reg_expect(quota_reg(1), 32'd0, "QUOTA of chain 1 at a share of 0");
-        reg_expect(REG_STATUS, {15'd0, 9'd256, epoch}, "STATUS behind a share of 0");
+        reg_expect(REG_STATUS, status_value(), "STATUS behind a share of 0");
       end
     join
 
@@ -2399,7 +2529,7 @@ module rotuma_crf_tb;
       void'(send(4, 1, random_offset(64)));
     wait_rx_empty(100000);
     tick(100);
-    reg_expect(REG_STATUS, {15'd0, 9'd1, epoch}, "STATUS with one free record");
+    reg_expect(REG_STATUS, status_value(1), "STATUS with one free record");
     reg_write(chain_reg(4, CH_CTRL), 32'h5);
     tag = send(4, 1, random_offset(64));
     wait_frame_done(tag);
@@ -2480,14 +2610,14 @@ module rotuma_crf_tb;
     reg_write(chain_reg(0, CH_ACCEPTED), 32'h55);
     reg_expect(REG_ID, ID_VALUE, "ID after a write");
     reg_expect(REG_CHAINS, CHAIN_COUNT, "CHAINS after a write");
-    reg_expect(REG_STATUS, 32'h0001_0000, "STATUS after a write");
+    reg_expect(REG_STATUS, status_value(), "STATUS after a write");
     reg_expect(REG_COMPLETIONS, 32'h0, "COMPLETIONS after a write");
     reg_expect(chain_reg(0, CH_ACCEPTED), 32'h0, "ACCEPTED after a write");
     reg_expect(12'h003, ID_VALUE, "ID at byte address 3");
     test_register_bits();
 
     // unmapped addresses
-    unmapped = '{12'h020, 12'h0FC, 12'h300, 12'h4FC, 12'h500, 12'h5FC, 12'h640, 12'h67C, 12'h700, 12'hFFC};
+    unmapped = '{12'h024, 12'h0FC, 12'h300, 12'h4FC, 12'h500, 12'h5FC, 12'h640, 12'h67C, 12'h700, 12'hFFC};
     foreach (unmapped[i]) begin
       apb_expect_error(1'b0, unmapped[i]);
       apb_expect_error(1'b1, unmapped[i]);
@@ -2498,6 +2628,7 @@ module rotuma_crf_tb;
     apb_access(1'b0, REG_STATUS, 32'd0, 4'd0, data, error);
     if (error || data !== 32'h0001_0000)
       fail($sformatf("STATUS after a full reset reads %h (error %0d)", data, error));
+    write_epoch();
 
     // APB reset alone in mid-traffic
     configure_chain(0, 1'b0, 16);
@@ -2577,6 +2708,7 @@ module rotuma_crf_tb;
       memory_unsure.delete();
       image_valid = 1'b1;
       check_counters(2);
+      write_epoch();
       configure_chain(0, 1'b0, 8);
       for (int n = 0; n < 6; n++)
         void'(send(0, urange(1, 8), random_offset(64)));
@@ -2644,7 +2776,7 @@ module rotuma_crf_tb;
       void'(send(1, 1, random_offset(16)));
     tick(400);
     reg_expect(quota_reg(0), 32'h0008_0008, "QUOTA of chain 0 at its share");
-    reg_expect(REG_STATUS, {15'd0, 9'd248, epoch}, "STATUS with chain 0 at its share");
+    reg_expect(REG_STATUS, status_value(248), "STATUS with chain 0 at its share");
     ack_hold = 1'b0;
     wait_rx_empty();
     wait_quiet();
@@ -2757,7 +2889,10 @@ module rotuma_crf_tb;
 
     // READY RECORDS BEHIND A STALLED COMPLETION PORT
     // The first few records of a pass are picked before the port stalls,
-    // so a second pass starts 101 records on.
+    // so a second pass starts 101 records on. Ticks are off, because relay
+    // pacing keeps acknowledgments at the port while ready records wait, and
+    // the records would time out behind the stall.
+    reg_write(REG_TICK_PERIOD, 32'd0);
     for (int c = 0; c < CHAIN_COUNT; c++)
       reg_write(quota_reg(c), (c < 2) ? 32'(RECORDS / 2) : 32'd0);
     set_chain_role(0, 1'b0);
@@ -2846,6 +2981,9 @@ module rotuma_crf_tb;
     foreach (patterns[p]) begin
       reg_write(REG_TICK_PERIOD, patterns[p]);
       reg_expect(REG_TICK_PERIOD, tick_period, "TICK_PERIOD pattern");
+      reg_write(REG_EPOCH, patterns[p]);
+      reg_expect(REG_EPOCH, {24'd0, epoch}, "EPOCH pattern");
+      reg_expect(REG_STATUS, status_value(), "STATUS after an EPOCH pattern");
       for (int c = 0; c < CHAIN_COUNT; c++) begin
         for (int r = 0; r < 5; r++) begin
           addr = chain_reg(c, 12'(4 * r));
@@ -2933,20 +3071,380 @@ module rotuma_crf_tb;
   endtask
 
 
+  // EPOCH AFTER A FULL RESET
+  // Frame P takes the first record after a full reset and still waits for
+  // its acknowledgment at the next full reset. Frame Q then takes the same
+  // record with the same generation, so only the epoch tells P's late
+  // acknowledgment from Q's.
+  task automatic test_epoch();
+    bit [63:0] p_tag;
+    bit [63:0] q_tag;
+    bit [63:0] r_tag;
+    bit [63:0] old_tag;
+    tb_frame p;
+    tb_frame q;
+    tb_frame r;
+    bit [31:0] data;
+    bit error;
+    bit [2:0] refused[4];
+    int waited;
+
+    set_quiet_knobs();
+    full_reset(40.0);
+    reg_expect(REG_STATUS, 32'h0001_0000, "STATUS after a full reset");
+    write_epoch();
+    configure_chain(0, 1'b0, 8);
+    p_tag = send(0, 1, random_offset(64));
+    plan_hold_ack[p_tag] = 1'b1;
+    wait_written(2000);
+    p = by_tag[p_tag];
+    old_tag = p.our_tag;
+    if (!p.forwarded_header || p.bursts_done != p.bursts)
+      fail("epoch case: frame P not forwarded and written");
+
+    // both resets at their minimum length
+    full_reset(40.0);
+    apb_access(1'b0, REG_STATUS, 32'd0, 4'd0, data, error);
+    if (error || data !== 32'h0001_0000)
+      fail($sformatf("STATUS after a full reset reads %h (error %0d), expected 00010000", data, error));
+    reg_expect(REG_EPOCH, 32'd0, "EPOCH after a full reset");
+
+    // enable and active are refused until EPOCH is written
+    source.next_seq[0] = $urandom;
+    reg_write(chain_reg(0, CH_SUCCESSOR), 32'($urandom % 65536));
+    reg_write(chain_reg(0, CH_BASE_LO), 32'h0001_0000);
+    reg_write(chain_reg(0, CH_BASE_HI), 32'h0000_0001);
+    reg_write(chain_reg(0, CH_EXPECTED), source.next_seq[0]);
+    reg_write(quota_reg(0), 32'd8);
+    refused = '{3'b001, 3'b100, 3'b101, 3'b111};
+    foreach (refused[i]) begin
+      apb_access(1'b1, chain_reg(0, CH_CTRL), {29'd0, refused[i]}, 4'hF, data, error);
+      if (!error)
+        fail($sformatf("CTRL write %b before the EPOCH write did not end with PSLVERR", refused[i]));
+    end
+    reg_expect(chain_reg(0, CH_CTRL), 32'd0, "CTRL after refused writes");
+    apb_access(1'b1, chain_reg(0, CH_CTRL), 32'h7, 4'b1110, data, error);
+    if (error)
+      fail("CTRL write without byte 0 before the EPOCH write ended with PSLVERR");
+    apb_access(1'b1, REG_EPOCH, 32'hFF, 4'b1110, data, error);
+    if (error)
+      fail("EPOCH write without byte 0 ended with PSLVERR");
+    reg_expect(chain_reg(0, CH_CTRL), 32'd0, "CTRL after a write without byte 0");
+    reg_expect(REG_EPOCH, 32'd0, "EPOCH after a write without byte 0");
+    reg_write(chain_reg(0, CH_CTRL), 32'h2);
+    reg_expect(chain_reg(0, CH_CTRL), model_ctrl(0), "CTRL with tail alone before the EPOCH write");
+    reg_write(chain_reg(0, CH_CTRL), 32'h0);
+    reg_expect(REG_STATUS, 32'h0001_0000, "STATUS before the EPOCH write");
+
+    write_epoch();
+    reg_expect(REG_EPOCH, {24'd0, epoch}, "EPOCH after its write");
+    reg_expect(REG_STATUS, status_value(), "STATUS after the EPOCH write");
+    if (old_tag[39:32] == epoch)
+      fail("epoch case: the new epoch equals the old one");
+    reg_write(chain_reg(0, CH_CTRL), 32'h5);
+    q_tag = send(0, 1, random_offset(64));
+    plan_hold_ack[q_tag] = 1'b1;
+    wait_written(2000);
+    q = by_tag[q_tag];
+    if (q.index != p.index || q.generation != p.generation)
+      fail($sformatf("epoch case: Q has record %0d generation %0d, P had record %0d generation %0d",
+                     q.index, q.generation, p.index, p.generation));
+
+    // P's late acknowledgment
+    succ_tag.push_back(old_tag);
+    succ_due.push_back(cycle);
+    succ_frame.push_back(null);
+    succ_wait_b.push_back(1'b0);
+    waited = 0;
+    while ((succ_tag.size() > 0 || ack_in_tvalid) && waited < 200) begin
+      tick();
+      waited++;
+    end
+    tick(40);
+    if (q.acked_out || q.completed)
+      fail($sformatf("P's acknowledgment from the old epoch %0d retired Q (acknowledged upstream %0d, completed %0d)",
+                     old_tag[39:32], q.acked_out, q.completed));
+    reg_expect(REG_STALE_ACKS, 32'd1, "STALE_ACKS after P's late acknowledgment");
+    reg_expect(REG_STATUS, status_value(RECORDS - 1), "STATUS with Q waiting");
+
+    q.hold_ack = 1'b0;
+    wait_frame_done(q_tag, 2000);
+    if (q.status != 0 || !q.acked_out)
+      fail($sformatf("Q completed with status %0d, acknowledged upstream %0d", q.status, q.acked_out));
+
+    // a core reset clears the written mark and advances the epoch
+    pulse_core_reset(4);
+    wait_core_running(2000, 1'b0);
+    reg_expect(REG_STATUS, status_value(), "STATUS after a core reset");
+    reg_expect(REG_EPOCH, {24'd0, epoch}, "EPOCH after a core reset");
+    reg_write(quota_reg(0), 32'd8);
+    apb_access(1'b1, chain_reg(0, CH_CTRL), 32'h5, 4'hF, data, error);
+    if (!error)
+      fail("CTRL write setting enable after a core reset, before the EPOCH write, did not end with PSLVERR");
+    reg_expect(chain_reg(0, CH_CTRL), 32'd0, "CTRL after a refused write");
+    write_epoch();
+    reg_expect(REG_STATUS, status_value(), "STATUS after the EPOCH write");
+    configure_chain(0, 1'b0, 8);
+    configure_chain(1, 1'b1, 8);
+    for (int n = 0; n < 6; n++)
+      void'(send(urange(0, 1), urange(1, 4), random_offset(64)));
+    wait_rx_empty();
+    wait_quiet();
+    check_counters(2);
+
+    // EPOCH refused while a record is allocated
+    r_tag = send(0, 1, random_offset(64));
+    plan_hold_ack[r_tag] = 1'b1;
+    wait_written(2000);
+    r = by_tag[r_tag];
+    apb_access(1'b1, REG_EPOCH, {24'd0, epoch + 8'd1}, 4'hF, data, error);
+    if (!error)
+      fail("EPOCH write with a record allocated did not end with PSLVERR");
+    reg_expect(REG_EPOCH, {24'd0, epoch}, "EPOCH after a refused write");
+    reg_expect(REG_STATUS, status_value(RECORDS - 1), "STATUS after a refused EPOCH write");
+    r.hold_ack = 1'b0;
+    wait_frame_done(r_tag, 2000);
+    if (r.status != 0 || !r.acked_out)
+      fail($sformatf("record held over a refused EPOCH write completed with status %0d, acknowledged upstream %0d",
+                     r.status, r.acked_out));
+    for (int n = 0; n < 4; n++)
+      void'(send(0, urange(1, 4), random_offset(64)));
+    wait_rx_empty();
+    wait_quiet();
+    check_counters(2);
+  endtask
+
+  // RELAY BOUND
+  task automatic wait_relay_setup(tb_frame frames[4], bit [3:0] ack_first, int limit);
+    int waited;
+    bit ready;
+    waited = 0;
+    forever begin
+      ready = 1'b1;
+      for (int k = 0; k < 4; k++) begin
+        if (frames[k] == null || !frames[k].forwarded_header)
+          ready = 1'b0;
+        else if (ack_first[k] && !(frames[k].ack_taken && frames[k].bursts_done == 0 && w_pending.size() == 0))
+          ready = 1'b0;
+        else if (!ack_first[k] && frames[k].bursts_done != frames[k].bursts)
+          ready = 1'b0;
+      end
+      if (ready)
+        break;
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail("relay case: records did not reach their start state");
+        return;
+      end
+    end
+  endtask
+
+  // Records a and c have their acknowledgments and wait for responses,
+  // records b and d the reverse. The first pair is offered in one cycle and
+  // the second pair the given number of cycles later.
+  task automatic relay_two_pairs(int spacing, bit swap);
+    bit [63:0] tags[4];
+    tb_frame frames[4];
+    bit [3:0] ack_first;
+    string text;
+
+    ack_first = swap ? 4'b1010 : 4'b0101;
+    for (int k = 0; k < 4; k++) begin
+      tags[k] = send(k, 1, random_offset(64));
+      if (ack_first[k])
+        plan_hold_response[tags[k]] = 1'b1;
+      else
+        plan_hold_ack[tags[k]] = 1'b1;
+    end
+    wait_rx_empty();
+    for (int k = 0; k < 4; k++)
+      frames[k] = by_tag.exists(tags[k]) ? by_tag[tags[k]] : null;
+    wait_relay_setup(frames, ack_first, 2000);
+    tick(12);
+
+    // first pair in one cycle, second pair later
+    frames[0].hold_response = 1'b0;
+    frames[0].hold_ack = 1'b0;
+    frames[1].hold_response = 1'b0;
+    frames[1].hold_ack = 1'b0;
+    tick(spacing);
+    frames[2].hold_response = 1'b0;
+    frames[2].hold_ack = 1'b0;
+    frames[3].hold_response = 1'b0;
+    frames[3].hold_ack = 1'b0;
+    for (int k = 0; k < 4; k++)
+      wait_frame_done(tags[k], 2000);
+
+    for (int k = 0; k < 4; k++) begin
+      if (frames[k].relay_cycles < 0 || !frames[k].relay_bound || frames[k].relay_cycles > 6) begin
+        $sformat(text, "relay pair case (spacing %0d): record %0d relayed in %0d cycles (bound %0d)",
+                 spacing, frames[k].index, frames[k].relay_cycles, frames[k].relay_bound);
+        fail(text);
+      end
+    end
+    $display("relay pairs, spacing %0d: events at %0d %0d %0d %0d, relays %0d %0d %0d %0d", spacing,
+             relay_event(frames[0]) - relay_event(frames[0]), relay_event(frames[1]) - relay_event(frames[0]),
+             relay_event(frames[2]) - relay_event(frames[0]), relay_event(frames[3]) - relay_event(frames[0]),
+             frames[0].relay_cycles, frames[1].relay_cycles, frames[2].relay_cycles, frames[3].relay_cycles);
+    if (relay_event(frames[0]) != relay_event(frames[1]))
+      fail("relay pair case: the first pair was not taken in one cycle");
+    if (spacing < 4 && relay_event(frames[2]) - relay_event(frames[0]) < 4)
+      fail("relay pair case: the second pair was taken within three cycles of the first");
+  endtask
+
+  function automatic longint relay_event(tb_frame f);
+    if (!f.tail && f.ack_cycle > f.last_response_cycle)
+      return f.ack_cycle;
+    return f.last_response_cycle;
+  endfunction
+
+  task automatic test_relay();
+    bit [63:0] tag;
+    bit [63:0] timed[$];
+    int chain;
+    int timeouts;
+    int waited;
+    int ready_count;
+    int takes_before;
+
+    // TWO PAIRS
+    for (int c = 0; c < 4; c++)
+      configure_chain(c, 1'b0, 16);
+    tick(20);
+    for (int spacing = 1; spacing <= 5; spacing++) begin
+      relay_two_pairs(spacing, 1'b0);
+      relay_two_pairs(spacing, 1'b1);
+    end
+    wait_quiet();
+    check_counters(4);
+
+    // RANDOM PAIRS ON EVERY CHAIN
+    // Responses come in bursts and the successor offers an acknowledgment
+    // in every cycle that it has one, so responses and acknowledgments of
+    // different records meet at the ports.
+    for (int c = 0; c < CHAIN_COUNT; c++)
+      configure_chain(c, c >= CHAIN_COUNT - 2, 32);
+    b_batch = 8;
+    ack_delay_min = 1;
+    ack_delay_max = 16;
+    pair_takes = 0;
+    for (int k = 0; k < 800; k++) begin
+      tag = send(urange(0, CHAIN_COUNT - 1), urange(1, 3), random_offset(64));
+      if (urange(1, 100) <= 25)
+        plan_ack_with_b[tag] = 1'b1;
+    end
+    wait_rx_empty(100000);
+    wait_quiet(100000);
+    $display("random pairs: %0d edges took a response and an acknowledgment together", pair_takes);
+    if (pair_takes < 50)
+      fail($sformatf("random pairs: only %0d edges took both", pair_takes));
+    check_counters();
+    check_image();
+
+    // TIMEOUTS WITH RELAYS PENDING
+    // Records of chains 0 to 3 never get their acknowledgments and reach
+    // their fourth tick while chains 4 to 7 keep responses and
+    // acknowledgments coming. Timeouts wait for relays, so their delay past
+    // the fourth tick has no fixed bound here.
+    set_quiet_knobs();
+    b_delay_min = 1;
+    b_delay_max = 6;
+    ack_delay_min = 1;
+    ack_delay_max = 8;
+    timeout_slack = 4000;
+    for (int c = 0; c < CHAIN_COUNT; c++)
+      set_chain_role(c, 1'b0);
+    for (int round = 0; round < 3; round++) begin
+      reg_write(REG_TICK_PERIOD, 32'(40 + 8 * round));
+      for (int c = 0; c < 4; c++)
+        if (!ch_active[c])
+          restart_chain(c);
+      timed.delete();
+      for (int n = 0; n < 16; n++) begin
+        tag = send(n % 4, 1, random_offset(64));
+        plan_drop_ack[tag] = 1'b1;
+        timed.push_back(tag);
+      end
+      for (int n = 0; n < 60; n++)
+        void'(send(4 + n % 4, urange(2, 5), random_offset(64)));
+      wait_rx_empty(20000);
+      wait_quiet(20000);
+      timeouts = 0;
+      foreach (timed[i])
+        if (by_tag.exists(timed[i]) && by_tag[timed[i]].completed && by_tag[timed[i]].status == 3)
+          timeouts++;
+      if (timeouts != timed.size())
+        fail($sformatf("timeouts with relays pending: %0d of %0d records retired as timeouts", timeouts, timed.size()));
+    end
+    $display("timeouts with relays pending: at most %0d cycles past the fourth tick", max_timeout_late);
+    reg_write(REG_TICK_PERIOD, 32'd0);
+    timeout_slack = 16;
+    check_counters();
+
+    // PACING BEHIND A FULL COMPLETION QUEUE
+    // Once more records are ready than the completion queue holds, the ports
+    // must still take a transfer every four cycles.
+    for (int c = 0; c < 4; c++)
+      if (!ch_active[c])
+        restart_chain(c);
+    set_quiet_knobs();
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    cpl_ready_pct = 0;
+    timed.delete();
+    for (int n = 0; n < 32; n++)
+      timed.push_back(send(n % 4, 1, random_offset(64)));
+    waited = 0;
+    ready_count = 0;
+    while (ready_count < 10 && waited < 2000) begin
+      tick();
+      waited++;
+      ready_count = 0;
+      foreach (timed[i])
+        if (by_tag.exists(timed[i]) && by_tag[timed[i]].ack_taken && by_tag[timed[i]].bursts_done == by_tag[timed[i]].bursts)
+          ready_count++;
+    end
+    if (ready_count < 10)
+      fail("full completion queue: records did not become ready");
+    takes_before = takes_total;
+    queues_full = 1'b1;
+    tick(80);
+    queues_full = 1'b0;
+    $display("full completion queue: %0d takes in 80 cycles", takes_total - takes_before);
+    if (takes_total - takes_before < 15)
+      fail($sformatf("full completion queue: %0d takes in 80 cycles, expected one every four", takes_total - takes_before));
+    cpl_ready_pct = 100;
+    wait_rx_empty();
+    wait_quiet();
+    check_counters();
+    check_image();
+  endtask
+
+
   // MAIN
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     set_quiet_knobs();
     #1;
+    epoch_used = 8'($urandom);
     start_run();
     case (test_name)
       "workload":   test_workload();
       "lengths":    test_lengths();
-      "stalls":     test_stalls();
+      "stalls":     begin
+        test_stalls();
+        void'($urandom(seed + 1));
+        start_run();
+        test_stalls();
+      end
       "responses":  test_responses();
       "boundary":   test_boundary();
-      "core_reset": test_core_reset();
+      "core_reset": begin
+        test_core_reset();
+        test_epoch();
+      end
       "errors":     begin
         test_errors();
         test_records();
@@ -2955,9 +3453,11 @@ module rotuma_crf_tb;
       "idle":       test_idle();
       "load25":     test_load25();
       "ordering":   test_ordering();
+      "relay":      test_relay();
       default:      fail({"unknown test ", test_name});
     endcase
     tick(10);
+    report_relays();
     if (errors == 0) begin
       $display("test %s: %0d cycles, %0d AW, %0d W beats, %0d responses, %0d core resets",
                test_name, cycle, aw_total, w_beats_total, b_total, core_exits);

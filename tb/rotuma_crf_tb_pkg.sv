@@ -85,6 +85,12 @@ package rotuma_crf_tb_pkg;
     bit drop_ack;
     bit ack_with_response;
     bit slow_response;         // write response held past four ticks
+    bit hold_response;         // write response held until released
+    bit hold_ack;              // acknowledgment held until released
+
+    // ack relay, in cycles, and whether both downstream readies were high over it
+    int relay_cycles = -1;
+    bit relay_bound;
   endclass
 
   class tb_burst;

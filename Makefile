@@ -57,6 +57,9 @@ floorplan place:
 	@exit 1
 endif
 
+# HAND-OFF VIEWS
+include flow/handoff.mk
+
 # OWN CHECKS
 include checks/checks.mk
 
@@ -69,7 +72,7 @@ FINAL_CHECKS := CHECK_NETLIST=$(BUILD_DIR)/layout/6_final.v CHECK_DEF=$(BUILD_DI
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds picture-routed
+	$(MAKE) gds picture-routed handoff
 	-signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff_full > $(BUILD_DIR)/signoff_full.log 2>&1
 	-$(MAKE) -k own-checks $(FINAL_CHECKS) > $(BUILD_DIR)/own_checks.log 2>&1
 	-$(MAKE) clock-report > $(BUILD_DIR)/clock_report.log 2>&1

@@ -100,3 +100,69 @@ Sixteen scan chains are stitched after placement, fifteen on ``clk`` and one
 on ``apb_clk``. ``scan_en`` and ``scan_mode`` must be 0 in functional use. In
 ``scan_mode`` the reset synchronisers are bypassed, so the tester drives
 ``rst_n`` and ``apb_rst_n`` directly.
+
+Views
+-----
+
+``make handoff`` writes the hand-off views of the final routed layout into
+``build/handoff/`` in about a minute. The LEF abstract and the two timing
+models are also kept in ``views/``, and ``make views`` renews them there.
+Sign-off holds the kept copies equal to the ones just built. Every view is
+for the functional mode unless its name says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+   * - layout
+     - ``rotuma_crf.gds``
+     - merged and filled layout. The SRAM macros are given as abstracts only,
+       so their cells in the GDS are empty
+   * - abstract
+     - ``rotuma_crf.lef``
+     - 350.46 x 175.23 um, 2,079 signal pins on M4 to M7 at the edges, VDD
+       and VSS as the 1.6 um M9 straps
+   * - timing models
+     - ``rotuma_crf_SS.lib``, ``rotuma_crf_FF.lib``
+     - port checks, clock-to-output arcs, clock pin limits and minimum period
+       (895 ps at SS)
+   * - netlists
+     - ``rotuma_crf.v``, ``rotuma_crf_lvs.v``
+     - without fill and tap cells for simulation and timing, and with them and
+       the supply connections for LVS
+   * - parasitics
+     - ``rotuma_crf_SS.spef``, ``rotuma_crf_FF.spef``
+     - the sign-off extraction. ASAP7 has one set of rules, so both files are
+       the same
+   * - constraints
+     - ``rotuma_crf_MODE_CORNER.sdc`` for ``func`` and ``shift`` at SS and FF
+     - the block's constraints with every port delay as a number
+
+The abstract obstructs M1 to M7 over the whole block. M8 carries only the
+supply straps and M9 only the supply pins, so the top can route between them
+on both layers. The abstract has no antenna figures.
+
+The timing models are written one corner per session, from the constraints
+without driving cells. Their setup and hold checks hold the block's own
+derates, while the clock-to-output arcs are not derated. The top must
+therefore apply its usual 5% cell derate to the block's instance, and its own
+clock uncertainty. Figures on paths through the SRAM macros rest on their
+typical-only views and are estimates. Power is not modelled, so no TT model
+is written.
+
+The standalone constraints need no helper script. Port delays count from the
+edge at the clock port. Each file gives the registers' mean arrival at its
+corner and the early and late arrival of the register nearest that mean, and
+the delays include them. At SS these are 351.1 ps (323.5 early, 378.6 late)
+on ``clk`` and 136.2 ps on ``apb_clk``, and at FF 216.4 ps on ``clk``.
+
+The model does not carry the bound on ``rst_n`` and ``apb_rst_n``, which is
+one core period from the pin with the clock latency ignored. It turns that
+bound into a check against ``clk`` that counts the latency, so it reads about
+320 ps more slack at SS than the block does. The top must keep the bound on
+the reset wires itself.
+
+``make handoff-check`` times every port three ways and compares the slacks
+(see the run record on the hand-off views).

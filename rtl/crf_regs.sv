@@ -71,7 +71,7 @@ module crf_regs #(
     // The synchroniser above stays on the free clock, so a request is always
     // seen; everything below wakes on it.
     always_ff @(posedge clk) begin
-        reset_copy <= full_reset;
+        reset_copy <= full_reset | core_reset;
     end
 
     crf_clock_gate u_clock_gate (

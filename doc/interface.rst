@@ -376,6 +376,9 @@ gets a write error completes with status digest error. With ``TICK_PERIOD`` at
 0 a record whose acknowledgment never comes keeps its share for ever, so once
 the chain's share is used up its next header holds every chain's traffic.
 
+An acknowledgment held at the port by relay pacing is not yet taken, so a
+completion stall longer than four ticks can time its record out.
+
 A stopped chain discards every header. Software restarts it by writing the
 expected sequence and then setting ``active`` in the chain's control register.
 
@@ -420,7 +423,8 @@ its drain, ``axi_bready`` and ``ack_in_tready`` are equal, and:
 - while ``ack_out_tready`` or ``cpl_tready`` keeps those queues full, they
   rise again on the fourth cycle after a take, whatever waits in the picker.
 
-The last rule keeps acknowledgment intake independent of ``ack_out``. Two
+The ack-out queue holds three entries and the completion queue four. The last
+rule keeps acknowledgment intake independent of ``ack_out``. Two
 nodes that replicate to each other would otherwise each hold the other's
 acknowledgments behind their own ``ack_out`` for ever.
 
@@ -584,8 +588,8 @@ has dropped its acknowledgment.
 Full reset (both): everything starts from its reset state, the drain and the
 epoch (0) included. Leaving a full reset does not advance the epoch, so
 ``STATUS`` reads 0x00010000 after it. An AXI4 transfer in progress is cut, so
-the host fabric must be reset with the block, and ``axi_bready`` is low while
-the full reset lasts. The epoch and the generations
+the host fabric must be reset with the block, and ``axi_bready`` is low from
+the eighth ``clk`` edge after both resets are low until the full reset ends. The epoch and the generations
 start again from 0, while the successor, a node across the network, is
 normally not reset and may still send acknowledgments for frames from before
 the reset. The unit therefore refuses to enable a chain after any core or full
@@ -612,7 +616,7 @@ Registers
 
 The registers are 32 bits wide and live on ``clk``. An APB access crosses to
 ``clk`` by a request and acknowledge handshake and takes about five
-``apb_clk`` cycles. Writes honour ``apb_pstrb``. An access to an address not
+``apb_clk`` cycles. Writes honour ``apb_pstrb``, and a write to ``CTRL`` or ``EPOCH`` without bit 0 set ends normally and changes nothing in byte 0. An access to an address not
 in the map ends with PSLVERR and has no effect. Counters are 32 bits, wrap,
 and are cleared by the core reset. A read-only field ignores writes.
 
@@ -671,7 +675,8 @@ and are cleared by the core reset. A read-only field ignores writes.
      - 0
      - bits 7:0 epoch; a write with ``apb_pstrb`` bit 0 set sets the epoch
        and the written mark (STATUS bit 17); a write while any record is
-       allocated ends with PSLVERR and has no effect; reads the current epoch
+       allocated ends with PSLVERR and has no effect; reads the current epoch,
+       bits 31:8 read 0
 
 Chain ``c`` (0 to ``CHAIN_COUNT`` - 1) has eight registers at
 ``0x100 + 0x20 * c`` and a share register at ``0x600 + 4 * c``.
@@ -790,7 +795,10 @@ last write response and the successor's acknowledgment is taken at the port,
 to the edge at which ``ack_out_tvalid`` is first high. With ``ack_out_tready``
 and ``cpl_tready`` high it is at most 6 cycles for every record, in every
 pattern of arrivals and timeouts: 5 for a record that becomes ready alone and
-6 for the second of two that become ready in one cycle. Relay pacing keeps any
+6 for the second of two that become ready in one cycle. Records taken while a
+full queue held retirement up are ready behind the stall, and a record made
+ready after the stall waits behind them; the bound holds again once they have
+gone. The count ends at the edge that loads the ``ack_out_`` register. Relay pacing keeps any
 third record out of the picker until both have gone, and timed-out records
 wait for relays. The order among records that are ready together is free.
 

@@ -2384,6 +2384,20 @@ module rotuma_crf_tb;
       tick(30);
     end
 
+    // a core reset with the last beat in each front-end stage
+    for (int k = 0; k < 8; k++) begin
+      configure_chain(0, 1'b0, 8);
+      configure_chain(1, 1'b1, 8);
+      void'(send(k % 2, 1 + k % 3, random_offset(64)));
+      wait_rx_empty();
+      tick(k);
+      pulse_core_reset(4);
+      wait_core_running();
+      tick(30);
+      if (fwd_tvalid === 1'b1 || axi_awvalid === 1'b1 || cpl_tvalid === 1'b1)
+        fail($sformatf("output busy after a core reset %0d cycles behind the last beat", k));
+    end
+
     // a core reset in each clk cycle of an APB access
     for (int k = 0; k < 60; k++) begin
       fork
@@ -2911,6 +2925,24 @@ module rotuma_crf_tb;
         missing++;
     if (missing > 0)
       fail($sformatf("stalled completions: %0d records never retired", missing));
+    check_counters();
+
+    // FINISHED RECORDS BEHIND A STALL WITH TICKS ON
+    // Records that have their acknowledgment, or need none, must not age
+    // while both output ports hold them back for six ticks.
+    period = 32;
+    reg_write(REG_TICK_PERIOD, 32'(period));
+    for (int c = 0; c < 2; c++)
+      reg_write(quota_reg(c), 32'd8);
+    cpl_ready_pct = 0;
+    ack_out_ready_pct = 0;
+    for (int n = 0; n < 8; n++)
+      void'(send(n % 2, 1, random_offset(64)));
+    wait_rx_empty();
+    tick(40 + 6 * period);
+    cpl_ready_pct = 100;
+    ack_out_ready_pct = 100;
+    wait_quiet();
     check_counters();
 
     // TIMEOUT ON THE FOURTH TICK

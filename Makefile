@@ -70,10 +70,13 @@ include checks/checks.mk
 FINAL_CHECKS := CHECK_NETLIST=$(BUILD_DIR)/layout/6_final.v CHECK_DEF=$(BUILD_DIR)/layout/6_final.def \
   CHECK_SPEF=$(BUILD_DIR)/layout/6_final.spef
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	$(MAKE) gds picture-routed handoff
-	-signoff run signoff/$(TOP).toml --out $(BUILD_DIR)/signoff_full > $(BUILD_DIR)/signoff_full.log 2>&1
+	-signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff_full > $(BUILD_DIR)/signoff_full.log 2>&1
 	-$(MAKE) -k own-checks $(FINAL_CHECKS) > $(BUILD_DIR)/own_checks.log 2>&1
 	-$(MAKE) clock-report > $(BUILD_DIR)/clock_report.log 2>&1
 	-$(MAKE) ir-map > $(BUILD_DIR)/ir_map.log 2>&1

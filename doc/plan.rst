@@ -453,20 +453,53 @@ routed area would be 358.5 x 179.2 um.
 Clock tree and power grid
 -------------------------
 
-The clock enters within 10 um of the northwest corner. The insertion cap is
-met at the slow corner, where it is largest: about 455 um from the pin to the
-farthest sinks at SS needs eight or nine stages of buffers and gates, so the
-trunk uses large buffers on M6 and M7 with little wire delay, and the first
-clock tree run decides whether the cap holds.
+The clock enters within 10 um of the northwest corner. Skew is at most 80 ps
+over all ``clk`` sinks, SRAM clock pins included, at every corner. Port
+registers stay within 30 ps of the mean arrival, and port delays count from
+that mean, because the neighbours are balanced to the same insertion. The cap
+is 350 ps from ``clk`` to the latest sink at SS, with the 5% late derate.
 
- A buffered trunk on M6
-and M7 with a double-width rule runs east along the north corridor and south
-at each block to the unit-level gates. Insertion is at most 350 ps from
-``clk`` and skew at most 80 ps over all ``clk`` sinks, SRAM clock pins
-included, at every corner. The SRAM clock pins are balanced sinks of the
-register tree. Port registers stay within 30 ps of the mean arrival, and port
-delays count from that mean, because the neighbours are balanced to the same
-350 ps insertion.
+The tree has three parts. The trunk runs from the pin to the seven unit-level
+gates, each placed at the centre of what it clocks. Below each unit gate a
+tree of two or three buffer levels reaches the register-level gates and the
+unit's macros, and each register-level gate drives its three to six flops
+directly. Each macro's clock pin gets a BUFx12f of its own, fed from the net
+of its unit's tree whose arrival is that of the register-level gates, so the
+macros are clocked with the flops.
+
+The stage budget at SS, from the routed layout of the run that closed the
+tree (latest sink, in the placement block):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - stages
+     - delay (ps)
+   * - pin to the unit gate (220 um apart)
+     - 6 buffers
+     - 199
+   * - unit gate (ICGx8DC)
+     - 1
+     - 28
+   * - unit tree
+     - 3 buffers
+     - 136
+   * - register-level gate to the flops
+     - 1
+     - 48
+   * - total
+     - 11
+     - 411
+
+The tree builder balances the branches, so every unit gate is reached at about
+the time of the farthest one, the forwarding block's in the southeast, and the
+trunk to the placement block above wanders to match it. Each level costs 30 to
+50 ps at SS, where the wires of 40 to 130 um between levels carry much of it.
+Meeting 350 ps needs about 60 ps less: two levels fewer, or a trunk with
+shorter, faster steps and no padding above the farthest gate. Three trees were
+built to that aim and none reached it; the run records give the figures, and
+the cap is listed as missed.
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps at a pitch that leaves
 signal tracks, and an M8 and M9 mesh. Bumps sit on a 50 um grid over the

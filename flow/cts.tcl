@@ -33,9 +33,35 @@ foreach inst [$block getInsts] {
   }
 }
 
+# UNIT GATES
+# Each unit gate stands at the centre of what it clocks, so that the trunk ends where the unit's
+# tree starts and no wire runs back from the gate to its sinks.
+foreach gate $unit_gates {
+  set inst [$block findInst $gate]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    lassign [$load getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count} {
+    $inst setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+
 # TREE
+# Larger leaf clusters and shorter steps than the stock tree take one level out of each unit's
+# tree and shorten the slow wires of the trunk.
 clock_tree_synthesis -buf_list $clock_buffers \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance
 
 # SRAM LEAVES
 # Each macro gets a leaf buffer of its own beside its clock pin. The buffer is fed from the net of

@@ -71,6 +71,12 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $
   foreach net [unbuffered_ports] {
     insert_buffer -buffer_cell $port_buffer -net [get_nets $net] -buffer_name port_buffer -net_name port_buffer
   }
+  set_dont_touch [get_cells -quiet port_buffer*]
+
+  # The last setup paths may take SLVT logic cells. Flops and clock gates stay barred, and the
+  # share of SLVT cells stays far under its 25% limit.
+  unset_dont_use *_ASAP7_75t_SL
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DFFHQN*_ASAP7_75t_SL BUF*_ASAP7_75t_SL}
   repair_design
   repair_timing -setup
   repair_timing -hold -hold_margin $hold_margin

@@ -161,6 +161,39 @@ record is always finished, and its flags hold until it is allocated again.
 A record cut by a core reset can age while it is free, but allocation
 reloads its age and timeout flag, and no output reads a free record's flags.
 
+After the review of the frozen design
+-------------------------------------
+
+The RTL changed for the relay pacing and the epoch rule, and the sign-off
+command's mutant run (``--only lock,design,bench,mutants,coverage``) gave
+29 of 30 for the whole design and 18 of 20 for the control logic, with line
+and branch coverage passing. Three mutants survived:
+
+- ``crf_ingress.sv`` line 458, the core reset stuck at 0 in the clear of
+  ``stage4_valid``;
+- ``crf_records.sv`` line 351, ``busy_flag && !picked_flag`` stuck at 1 in
+  ``waiting`` (mutant 103 again);
+- ``crf_records.sv`` line 351, ``finished`` stuck at 0 in ``waiting``.
+
+The third made acknowledged and tail records age. A case in the ``errors``
+run now holds ``ack_out_tready`` and ``cpl_tready`` low for more than four
+ticks with acknowledged and tail records ready, and expects every one to
+complete good. On a copy of the RTL with the mutant it failed (an
+acknowledged record and two tail records completed with status timeout);
+on the RTL it passes.
+
+The first clears ``stage4_valid`` one edge later in a core reset.
+``stage3_valid`` is cleared on the first edge, so the stage still empties
+inside the four-cycle minimum reset, and the one extra beat it passes lands
+in the line register and sideband store while the buffers are held in reset.
+The first beat after the reset overwrites both before they are read. A case
+in the ``core_reset`` run sweeps a core reset over eight phases after a last
+beat and checks that nothing from before the reset leaves; it passes with
+and without the mutant. Only a reset shorter than the specification's
+minimum would show it.
+
+The second is mutant 103 above: no output reads the flags it changes.
+
 Not checked
 -----------
 

@@ -9,10 +9,35 @@ Clocks
 ------
 
 - ``clk`` is 943 ps. Its pin is within 10 um of the northwest corner, where
-  the NIC's clock spine ends beside the MAC. The block's tree has at most
-  350 ps of insertion from the pin, and the stream and host neighbours must
-  be balanced to the same insertion, because every port budget counts from
-  the mean clock arrival at the block's registers.
+  the NIC's clock spine ends beside the MAC. Every port budget counts from
+  the mean clock arrival at the block's registers, so the stream and host
+  neighbours and the MAC must be balanced to that mean. The block misses its
+  350 ps insertion cap at SS; the figures below are what the top must
+  balance to.
+
+.. list-table:: ``clk`` arrival at the block's 21,723 sinks, routed layout
+   :header-rows: 1
+
+   * - corner
+     - earliest (ps)
+     - mean (ps)
+     - latest (ps)
+     - skew (ps)
+   * - SS
+     - 352.6
+     - 370.6
+     - 434.8
+     - 51.7
+   * - FF
+     - 208.4
+     - 220.8
+     - 255.7
+     - 28.9
+
+The latest figure includes the 5% late derate; earliest and mean are the
+middle of the early and late arrivals. They come from our clock report
+(``make clock-report``) on the routed layout with the flow's parasitics.
+
 - ``apb_clk`` is 10 ns and asynchronous to ``clk``. The block synchronises
   every crossing itself.
 - In scan shift both clocks run at 10 ns.
@@ -26,9 +51,10 @@ Resets
 - Both must be asserted together once after power-up. A core reset alone
   keeps the AXI4 write master in protocol, so the host fabric need not be
   reset with it; a full reset cuts the write master, so the fabric must be
-  reset with the block.
+  reset with the block, and ``axi_bready`` is low while it lasts.
 - After a core reset all chain registers are at zero and must be written
-  again before traffic.
+  again before traffic, and no chain can be enabled until ``EPOCH`` has been
+  written (see the software rules).
 
 Port budgets
 ------------
@@ -76,8 +102,11 @@ AXI4 write master
 - No burst crosses a 4 KB boundary. W beats of a burst are offered no
   earlier than its AW and never wait for AWREADY. WSTRB is all ones, or all
   zero for pad beats and beats drained at a core reset.
-- ``axi_bready`` is high whenever the core is out of reset and during a
-  drain.
+- ``axi_bready`` is paced together with ``ack_in_tready``: after each
+  response or acknowledgment taken, both are low for at least three cycles.
+  A fabric that holds write responses must allow for one response every
+  four cycles. During a core reset's drain ``axi_bready`` is high until
+  every outstanding response is in.
 
 Software rules
 --------------
@@ -92,6 +121,30 @@ Software rules
   tick after its last write response.
 - A stopped chain is restarted by writing ``EXPECTED`` and then setting
   ``active`` in ``CTRL``.
+- After every core or full reset, software writes ``EPOCH`` before it
+  enables a chain, with the last epoch it wrote plus one (modulo 256), kept
+  in memory that outlives the block's resets. After a power-up with no
+  earlier epoch known, it takes the epoch from a boot counter or waits until
+  no acknowledgment from the node's earlier life can arrive. Until the write,
+  a ``CTRL`` write that sets ``enable`` or ``active`` ends with PSLVERR, and
+  an ``EPOCH`` write is refused while any record is allocated.
+- The successor must send each acknowledgment once: a duplicate that arrives
+  exactly 256 reuses of its record later is taken, because the generation
+  has eight bits.
+- Acknowledgments and write responses are taken at most once every four
+  cycles each. Frames of one to three beats sent back to back for longer
+  than the records last run at one every four cycles.
+
+Power grid and bumps
+--------------------
+
+The block's grid has M1 and M2 rails, M5, M6 and M7 straps, and an M8 and M9
+mesh (1.6 um straps, 10.8 um pitch on M8 and 7.2 um on M9). The chip's bumps
+must sit on a 50 um grid over the block, VDD and VSS alternating in a
+checkerboard, with 16 um pads on the M9 straps: 7 columns and 3 rows, 21
+bumps, as the block's IR analysis assumes (signoff/rotuma_crf.bumps.toml
+holds the feed points). The drop limit of 3% per rail at 1.25 times
+full-load power is shared with the chip's grid above the bumps.
 
 Scan
 ----
@@ -122,12 +175,12 @@ for the functional mode unless its name says otherwise.
        so their cells in the GDS are empty
    * - abstract
      - ``rotuma_crf.lef``
-     - 350.46 x 175.23 um, 2,079 signal pins on M4 to M7 at the edges, VDD
+     - 362.88 x 181.44 um, 2,079 signal pins on M4 to M7 at the edges, VDD
        and VSS as the 1.6 um M9 straps
    * - timing models
      - ``rotuma_crf_SS.lib``, ``rotuma_crf_FF.lib``
-     - port checks, clock-to-output arcs, clock pin limits and minimum period
-       (895 ps at SS)
+     - port checks, clock-to-output arcs, clock pin limits and minimum
+       period
    * - netlists
      - ``rotuma_crf.v``, ``rotuma_crf_lvs.v``
      - without fill and tap cells for simulation and timing, and with them and
@@ -155,8 +208,8 @@ is written.
 The standalone constraints need no helper script. Port delays count from the
 edge at the clock port. Each file gives the registers' mean arrival at its
 corner and the early and late arrival of the register nearest that mean, and
-the delays include them. At SS these are 351.1 ps (323.5 early, 378.6 late)
-on ``clk`` and 136.2 ps on ``apb_clk``, and at FF 216.4 ps on ``clk``.
+the delays include them. At SS these are 372.8 ps (340.4 early, 405.1 late)
+on ``clk`` and 140.2 ps on ``apb_clk``, and at FF 223.1 ps on ``clk``.
 
 The model does not carry the bound on ``rst_n`` and ``apb_rst_n``, which is
 one core period from the pin with the clock latency ignored. It turns that

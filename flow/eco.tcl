@@ -77,9 +77,14 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $
   # share of SLVT cells stays far under its 25% limit.
   unset_dont_use *_ASAP7_75t_SL
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DFFHQN*_ASAP7_75t_SL BUF*_ASAP7_75t_SL}
+  # A slow edge on a long wire costs sign-off's timer more than the flow's, so the routed repair
+  # holds every data net to a tighter slew than the library's limit.
+  set_max_transition $eco_max_slew [current_design]
   repair_design
-  repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  # Sign-off's timer reads a few port paths up to 5 ps worse than the flow's, so the last repair
+  # aims past zero, and hold buffers may not take a path's setup slack below that aim.
+  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
   detailed_placement
   global_route -end_incremental
 

@@ -97,3 +97,21 @@ Not checked
 - The abstract was not routed against at a top, and it has no antenna figures.
 - The SRAM cells are empty in the GDS, and figures through the SRAMs rest on
   their typical-only views.
+
+After the closure
+-----------------
+
+The views were built again from the layout of commit 899e088 (the 47%
+outline and the new clock tree) and the check run once more. One port then
+missed the 10 ps bound, with the model on the safe side:
+
+.. code-block:: text
+
+   setup, model against block, inputs: 621 ports, largest difference -10.69 ps (axi_bid[2])
+   1 differences over 10 ps, first: axi_bid[2] setup: model 59.03 against block 69.72 ps
+   handoff check: FAIL
+
+The bound stays at 10 ps and the miss is listed. The check was started again
+on the final layout of commit e5bfe44, but stopped by hand to free memory
+while the whole sign-off run went on, so it has not been run on the final
+views.

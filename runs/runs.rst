@@ -61,3 +61,21 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0 router markers, 0 DRC
      - 30,197
      - whole sign-off run on the frozen RTL
+   * - closure layout, first whole run (commit 899e088, clean checkout)
+     - sign-off (FAIL: slack)
+     - -4.6
+     - -7.5
+     - +9.2
+     - 0
+     - 0
+     - 31,212
+     - clock tree against the 350 ps cap; closure after the review
+   * - closure layout with the routed slew and setup aim (commit e5bfe44)
+     - sign-off ``slack``, ``electrical``
+     - +5.7
+     - 0
+     - +7.7
+     - 0
+     - not run
+     - 31,926
+     - closure after the review

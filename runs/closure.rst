@@ -1,0 +1,108 @@
+Closure after the review of the frozen design
+=============================================
+
+The RTL after the review (relay pacing, the epoch rule, line addresses from
+bit 0) was taken through the flow on the outline sized for the routed area
+at 47% and capped by the die-area goal, with the clock tree of the clock
+tree record. Each layout was judged by the flow's own timing report and then
+by ``signoff run ... --only slack,electrical``, each with its own folder.
+
+First layout
+------------
+
+The flow's routed report showed 36 ``clk`` endpoints up to 10.2 ps short,
+inside the free-record picker and the CRC, which its routed repair would not
+take on ("further steps gained less than they cost"). Sign-off's timer read
+those as met but found three others short, all from ``cpl_tready``:
+
+.. code-block:: text
+
+   FAIL  slack  35 of 36 items passed
+         fail setup/func/SS: -0.004589 ns (at least 0), cpl_tready to
+         u_ackpath.u_completion_queue.data[121]$_DFFE_PP_/D; 3 of 49220 endpoints miss
+
+     0.5150    0.9212 v input external delay
+     0.0229    0.9486 v input23201/Y (BUFx6f_ASAP7_75t_L)
+     0.0988    1.1583 ^ _126410_/Y (AO221x1_ASAP7_75t_L)      slew 0.1301
+     0.0613    1.2196 ^ hold68539/Y (BUFx2_ASAP7_75t_R)
+                        -0.0046 slack (VIOLATED)
+
+The cause is a slow edge: an AO221x1 drives a long wire at 130 ps of slew,
+and the hold buffer behind it takes 61 ps on that edge. The flow's timer
+charged the edge less than sign-off's.
+
+Fix
+---
+
+The ECO stage on the routed database now holds every data net to 100 ps of
+slew before its repairs, aims setup repair 10 ps past zero, and keeps hold
+buffers from taking a path's setup below that aim. The repair resized 3,568
+cells (1,347 of them to a faster threshold) and added drivers on about 7,600
+slow nets. Sign-off then passed:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   figures: period_ns=0.943 setup_slack_ns=0.005744 hold_slack_ns=0.007713
+
+Worst paths
+-----------
+
+Setup at SS, func mode: ``axi_bvalid`` to the placement buffer's unit gate
+enable, +5.7 ps. The port's 515 ps budget counts from the mean arrival at
+the registers, while the unit gate's own clock pin is reached 240 ps
+earlier, so the path has about 90 ps where a register input would have 330.
+
+.. code-block:: text
+
+   0.5150   0.9187 ^ input external delay
+            1.0104 ^ u_pbuf.u_clock_gate.u_icg/ENA (ICGx8DC_ASAP7_75t_L)
+            1.1344 ^ u_pbuf.u_clock_gate.u_icg/CLK (ICGx8DC_ASAP7_75t_L)
+  -0.0902   1.0162   library setup time
+                     0.0057 slack (MET)
+
+The next ones are inside the front end (``u_ingress.stage2_data`` to
+``stage3_candidate``, +6.2 ps) and from the response list to the record
+manager's chain heads (+6.5 ps).
+
+Hold at FF, func mode: ``u_pbuf.u_line_buffer.line_beat0[358]`` to
+``line_beat1[263]``, +7.7 ps, and the packing registers into the placement
+buffer's macros, +9.0 ps. The macros' write pins need the most hold, which
+the SRAM's typical-only view makes an estimate.
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - frozen design
+     - first layout
+     - final layout
+   * - setup slack (sign-off)
+     - +3.9 ps
+     - -4.6 ps (3 endpoints)
+     - +5.7 ps
+   * - hold slack (sign-off)
+     - +7.3 ps
+     - +9.2 ps
+     - +7.7 ps
+   * - latest clock sink at SS (own report)
+     - 407.9 ps
+     - 434.0 ps
+     - 434.8 ps
+   * - routed utilisation
+     - 50.41% of 59,906 um2
+     - 48.20% of 64,283 um2
+     - 49.31% of 64,283 um2
+   * - die area
+     - 61,411 um2
+     - 65,841 um2
+     - 65,841 um2
+
+The utilisation now misses the 47% target by 2.3 points. The die-area goal
+holds the core at 64,283 um2, and the slew and setup repair that sign-off's
+timing needs added about 700 um2. Both the clock cap and the utilisation
+stay in signoff/pending with these figures.
+
+Not run here: the whole sign-off run of this layout is recorded separately,
+from a clean checkout.

@@ -75,7 +75,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff:
-	$(MAKE) gds picture-routed handoff
+	$(MAKE) gds picture-routed picture-clock handoff
 	-signoff run signoff/$(TOP).toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff_full > $(BUILD_DIR)/signoff_full.log 2>&1
 	-$(MAKE) -k own-checks $(FINAL_CHECKS) > $(BUILD_DIR)/own_checks.log 2>&1
 	-$(MAKE) clock-report > $(BUILD_DIR)/clock_report.log 2>&1

@@ -11,10 +11,11 @@ LAYOUT_COMMON := flow/settings.tcl flow/common.tcl tools/layout.mk tools/layout_
 OPENROAD := openroad
 PICTURE := doc/images/rotuma_crf_placed.png
 PICTURE_ROUTED := doc/images/rotuma_crf_routed.png
+PICTURE_CLOCK := doc/images/rotuma_crf_clock.png
 PICTURE_WIDTH := 640
 PICTURE_DIR := $(BUILD_DIR)/pictures
 
-.PHONY: floorplan pdn place cts route eco gds picture picture-routed clock-report \
+.PHONY: floorplan pdn place cts route eco gds picture picture-routed picture-clock clock-report \
   signoff-timing signoff-full check-floorplan check-floorplan-negative layout-early
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -106,6 +107,15 @@ picture-routed: $(LAYOUT_DIR)/6_final.def flow/picture.py
 	PICTURE_STYLE=routed PICTURE_DEF=$< PICTURE_PNG=$(PICTURE_ROUTED) PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  python3 flow/picture.py > $(PICTURE_DIR)/picture_routed.log 2>&1 || { tail -5 $(PICTURE_DIR)/picture_routed.log >&2; exit 1; }
 	@test -s $(PICTURE_ROUTED)
+
+# The clock picture draws the routed clk tree by role: trunk, levels below the unit gates, leaves.
+PICTURE_CLOCK_WIDTH := 960
+picture-clock: $(LAYOUT_DIR)/6_final.def flow/picture_clock.py
+	@mkdir -p $(dir $(PICTURE_CLOCK)) $(PICTURE_DIR)
+	PICTURE_DEF=$< PICTURE_PNG=$(PICTURE_CLOCK) PICTURE_WIDTH=$(PICTURE_CLOCK_WIDTH) \
+	  python3 flow/picture_clock.py > $(PICTURE_DIR)/picture_clock.log 2>&1 || { tail -5 $(PICTURE_DIR)/picture_clock.log >&2; exit 1; }
+	@cat $(PICTURE_DIR)/picture_clock.log
+	@test -s $(PICTURE_CLOCK)
 
 # FLOORPLAN CHECK
 check-floorplan: $(LAYOUT_DIR)/3_place.def

@@ -2929,20 +2929,40 @@ module rotuma_crf_tb;
 
     // FINISHED RECORDS BEHIND A STALL WITH TICKS ON
     // Records that have their acknowledgment, or need none, must not age
-    // while both output ports hold them back for six ticks.
+    // while both output ports hold them back for six ticks. The first few
+    // records of a stall are picked before it and cannot age, so the stall
+    // takes 7 frames, which is prime to the 256 records handed out in turn:
+    // each pass starts at another place in the records, and over three turns
+    // through them every record comes at least once among the last three of
+    // a stall.
     period = 32;
     reg_write(REG_TICK_PERIOD, 32'(period));
     for (int c = 0; c < 2; c++)
       reg_write(quota_reg(c), 32'd8);
-    cpl_ready_pct = 0;
-    ack_out_ready_pct = 0;
-    for (int n = 0; n < 8; n++)
-      void'(send(n % 2, 1, random_offset(64)));
-    wait_rx_empty();
-    tick(40 + 6 * period);
-    cpl_ready_pct = 100;
-    ack_out_ready_pct = 100;
-    wait_quiet();
+    foreach (record_outcomes[i])
+      record_outcomes[i] = 5'd0;
+    for (int pass = 0; pass < (3 * RECORDS + 6) / 7; pass++) begin
+      cpl_ready_pct = 0;
+      ack_out_ready_pct = 0;
+      for (int n = 0; n < 7; n++)
+        void'(send(n % 2, 1, random_offset(64)));
+      wait_rx_empty();
+      tick(40 + 6 * period);
+      cpl_ready_pct = 100;
+      ack_out_ready_pct = 100;
+      wait_quiet();
+    end
+    missing = 0;
+    foreach (record_outcomes[i])
+      if (record_outcomes[i][1:0] == 2'b00)
+        missing++;
+    if (missing > 0)
+      fail($sformatf("finished records behind a stall: %0d records never completed in it", missing));
+    else
+      $display("finished records behind a stall: all %0d records completed in it", RECORDS);
+    foreach (record_outcomes[i])
+      if (record_outcomes[i][4:2] != 3'b000)
+        fail($sformatf("finished records behind a stall: record %0d completed with outcomes %b", i, record_outcomes[i]));
     check_counters();
 
     // TIMEOUT ON THE FOURTH TICK

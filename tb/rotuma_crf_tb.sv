@@ -688,8 +688,57 @@ module rotuma_crf_tb;
   endfunction
 
   // RECORD CHECKS
+  // NULL HANDLES
+  // A handle is tested for null in a statement of its own, never on the left
+  // of && or || with a member on the right: the simulator may evaluate both
+  // sides of such an expression and then dereference the null handle.
+  function automatic bit frame_free(tb_frame f);
+    if (f == null)
+      return 1'b1;
+    return f.completed;
+  endfunction
+
+  function automatic bit frame_forwarded(tb_frame f);
+    if (f == null)
+      return 1'b0;
+    return f.forwarded_header;
+  endfunction
+
+  function automatic bit frame_on_chain(tb_frame f, int chain);
+    if (f == null)
+      return 1'b0;
+    return f.chain == chain;
+  endfunction
+
+  function automatic bit frame_held_back(tb_frame f, int chain);
+    if (f == null)
+      return 1'b0;
+    return f.chain == chain || f.hold_ack;
+  endfunction
+
+  function automatic bit frame_no_later(tb_frame held, tb_frame f);
+    if (held == null)
+      return 1'b1;
+    return held.serial <= f.serial;
+  endfunction
+
+  // The frame of a tag, or null when the tag is unknown.
+  function automatic tb_frame frame_of(bit [63:0] tag);
+    if (!by_tag.exists(tag))
+      return null;
+    return by_tag[tag];
+  endfunction
+
+  function automatic bit frame_completed(tb_frame f);
+    if (f == null)
+      return 1'b0;
+    return f.completed;
+  endfunction
+
   function automatic bit definitely_held(tb_frame f);
-    if (f == null || f.completed || f.dead)
+    if (f == null)
+      return 1'b0;
+    if (f.completed || f.dead)
       return 1'b0;
     if (f.bursts_done < f.bursts)
       return 1'b1;
@@ -733,7 +782,7 @@ module rotuma_crf_tb;
     // A corrupt frame retires after its local write alone, so behind a stalled
     // successor its completion can come before its header is forwarded.
     pending = 0;
-    if (index_frame[index] != null && !index_frame[index].completed)
+    if (!frame_free(index_frame[index]))
       pending = 1;
     if (f.completed) begin
       if (8'(tag[55:48]) != 8'(f.free_generation)) begin
@@ -753,7 +802,7 @@ module rotuma_crf_tb;
     // round robin from the last allocation, where no tail frame hides an allocation
     if (last_index >= 0 && tail_live == 0 && last_tail_serial < last_bound_serial) begin
       for (int i = (last_index + 1) % RECORDS; i != index; i = (i + 1) % RECORDS) begin
-        if (!definitely_held(index_frame[i]) && (index_frame[i] == null || index_frame[i].completed)
+        if (!definitely_held(index_frame[i]) && frame_free(index_frame[i])
             && free_since[i] < last_header_cycle - 2) begin
           $sformat(text, "record %0d skipped: free since cycle %0d, allocation after %0d went to %0d",
                    i, free_since[i], last_index, index);
@@ -823,7 +872,12 @@ module rotuma_crf_tb;
     int index;
     index = int'(tag[63:56]);
     f = index_frame[index];
-    if (f == null || f.dead || !f.forwarded_header || 8'(f.generation) != tag[55:48] || tag[39:32] != epoch
+    if (f == null) begin
+      stale_min++;
+      stale_max++;
+      return;
+    end
+    if (f.dead || !f.forwarded_header || 8'(f.generation) != tag[55:48] || tag[39:32] != epoch
         || f.tail || f.corrupt || f.ack_taken || f.ack_unsure || f.completed) begin
       stale_min++;
       stale_max++;
@@ -921,7 +975,7 @@ module rotuma_crf_tb;
     f.status = status;
     if (status == 0 && !f.acked_out)
       ackout_owed++;
-    if (index_frame[index] == null || index_frame[index].serial <= f.serial) begin
+    if (frame_no_later(index_frame[index], f)) begin
       index_frame[index] = f;
       free_since[index] = cycle;
     end
@@ -1570,7 +1624,7 @@ module rotuma_crf_tb;
           continue;
         if (succ_wait_b[i] && cycle - succ_due[i] < 400)
           continue;
-        if (succ_frame[i] != null && (int'(succ_frame[i].chain) == ack_hold_chain || succ_frame[i].hold_ack))
+        if (frame_held_back(succ_frame[i], ack_hold_chain))
           continue;
         due_list.push_back(i);
         if (ack_in_order)
@@ -1871,7 +1925,7 @@ module rotuma_crf_tb;
   task automatic wait_frame_done(bit [63:0] tag, int limit = 20000);
     int waited;
     waited = 0;
-    while (!(by_tag.exists(tag) && by_tag[tag].completed)) begin
+    while (!frame_completed(frame_of(tag))) begin
       tick();
       waited++;
       if (waited > limit) begin
@@ -2085,7 +2139,7 @@ module rotuma_crf_tb;
   task automatic wait_forwarded(bit [63:0] tag, int limit, string phase);
     int waited;
     waited = 0;
-    while (!(by_tag.exists(tag) && by_tag[tag].forwarded_header)) begin
+    while (!frame_forwarded(frame_of(tag))) begin
       tick();
       waited++;
       if (waited > limit) begin
@@ -2122,7 +2176,7 @@ module rotuma_crf_tb;
   // Lets the oldest held acknowledgment of a chain through.
   function automatic void release_one_ack(int chain);
     foreach (succ_frame[i])
-      if (succ_frame[i] != null && succ_frame[i].chain == chain) begin
+      if (frame_on_chain(succ_frame[i], chain)) begin
         succ_frame[i] = null;
         succ_due[i] = cycle;
         return;
@@ -2163,10 +2217,9 @@ module rotuma_crf_tb;
     reg_write(quota_reg(1), 32'd4);
     wait_frame_done(waiting_tag, 2000);
     wait_frame_done(behind_tag, 2000);
-    if (by_tag.exists(waiting_tag) && by_tag.exists(behind_tag)
-        && by_tag[waiting_tag].forwarded_header && by_tag[behind_tag].forwarded_header
-        && by_tag[behind_tag].forward_cycle <= by_tag[waiting_tag].forward_cycle)
-      fail("chain 0 frame forwarded ahead of the chain 1 frame it queued behind");
+    if (frame_forwarded(frame_of(waiting_tag)) && frame_forwarded(frame_of(behind_tag)))
+      if (by_tag[behind_tag].forward_cycle <= by_tag[waiting_tag].forward_cycle)
+        fail("chain 0 frame forwarded ahead of the chain 1 frame it queued behind");
     wait_rx_empty();
     wait_quiet();
     check_counters(2);
@@ -3274,7 +3327,7 @@ module rotuma_crf_tb;
     forever begin
       ready = 1'b1;
       for (int k = 0; k < 4; k++) begin
-        if (frames[k] == null || !frames[k].forwarded_header)
+        if (!frame_forwarded(frames[k]))
           ready = 1'b0;
         else if (ack_first[k] && !(frames[k].ack_taken && frames[k].bursts_done == 0 && w_pending.size() == 0))
           ready = 1'b0;
@@ -3424,8 +3477,9 @@ module rotuma_crf_tb;
       wait_quiet(20000);
       timeouts = 0;
       foreach (timed[i])
-        if (by_tag.exists(timed[i]) && by_tag[timed[i]].completed && by_tag[timed[i]].status == 3)
-          timeouts++;
+        if (frame_completed(frame_of(timed[i])))
+          if (by_tag[timed[i]].status == 3)
+            timeouts++;
       if (timeouts != timed.size())
         fail($sformatf("timeouts with relays pending: %0d of %0d records retired as timeouts", timeouts, timed.size()));
     end
@@ -3454,8 +3508,9 @@ module rotuma_crf_tb;
       waited++;
       ready_count = 0;
       foreach (timed[i])
-        if (by_tag.exists(timed[i]) && by_tag[timed[i]].ack_taken && by_tag[timed[i]].bursts_done == by_tag[timed[i]].bursts)
-          ready_count++;
+        if (frame_of(timed[i]) != null)
+          if (by_tag[timed[i]].ack_taken && by_tag[timed[i]].bursts_done == by_tag[timed[i]].bursts)
+            ready_count++;
     end
     if (ready_count < 10)
       fail("full completion queue: records did not become ready");

@@ -135,6 +135,48 @@ Software rules
   cycles each. Frames of one to three beats sent back to back for longer
   than the records last run at one every four cycles.
 
+Power
+-----
+
+Two analyses give the block's power, both on the routed layout with its
+extracted parasitics, the typical (TT) libraries and activity from the bench
+run without cell delays, so glitch power is left out. The SRAM views are
+typical only and the sign-off command takes each enabled macro at the
+specification's figure (3.0 mW a 64x256 macro, 1.5 mW a 256x64 macro), so
+every macro figure below is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - standard cells
+     - macros
+     - from
+   * - full load (``workload`` run, 4 KB writes back to back)
+     - 32.87 mW in the traffic window; 35.22 mW over the whole run
+     - 2.82 mW from their Liberty views in the traffic window; 46.47 mW at
+       the specification's per-macro figures over the whole run
+     - own power check; sign-off ``power`` (81.69 mW in all)
+   * - 25% load (``load25`` run)
+     - 12.99 mW, 39.5% of full load
+     - 8.01 mW from their Liberty views
+     - own power check
+   * - idle (``idle`` run, chains enabled, no traffic)
+     - 0.79 mW, 2.4% of full load
+     - 1.55 mW, leakage alone; no macro is enabled
+     - own power check
+
+The own check (``make power``) runs each load twice on the final netlist,
+with activity recorded from the start and from the end of its traffic, and
+takes the difference, so that set-up traffic is left out. The sign-off figure
+counts the whole ``workload`` run, set-up included, at 943 ps. The macros'
+figures from their Liberty views do not follow the load (8.01 mW at 25% load
+against 2.82 mW at full load); the cause was not analysed, and the power
+limits of the specification are judged on standard cells only. The IR
+analysis takes the sign-off figure at 1.25 times. The figures are those of
+the final layout, from the whole sign-off run of commit 69010fa and its own
+checks (runs/release_1_0.rst).
+
 Power grid and bumps
 --------------------
 

@@ -77,3 +77,25 @@ the pin, takes some 200 ps in six steps, and the tree builder pads every
 other branch to it. The next step would be a trunk drawn on M6 and M7 with
 steps under 80 um and no padding above the farthest gate, built and balanced
 by our own script, which the tries above did not reach.
+
+Picture of the final tree
+-------------------------
+
+.. image:: ../doc/images/rotuma_crf_clock.png
+   :width: 960
+
+``make picture-clock`` draws the routed ``clk`` tree of the final layout from
+its DEF (flow/picture_clock.py): the trunk from the pin at the northwest
+corner to the nine unit gates in black, the levels below each unit gate in
+colour, the 3,676 leaf nets that drive only registers and macros thin, and
+the branches off the trunk that no unit gate heads in cyan. On the layout of
+commit e5bfe44 it counted 4,381 clock nets, 18 trunk nets, 41 nets off the
+trunk and four levels of clock cells below the unit gates ahead of the
+leaves. The deepest path from the pin to a unit gate passes eleven nets, ten
+clock cells: the long trunk runs south past the record macros to the
+acknowledgment path's gate and then along the macro row to the placement and
+forwarding buffers' gates, and the gates near the pin (order, registers,
+APB) are reached through padding to the same arrival. That is the cause
+named above, seen on the layout: the tree builder balances every unit gate
+to the farthest one.
+

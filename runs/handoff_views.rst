@@ -111,7 +111,30 @@ missed the 10 ps bound, with the model on the safe side:
    1 differences over 10 ps, first: axi_bid[2] setup: model 59.03 against block 69.72 ps
    handoff check: FAIL
 
-The bound stays at 10 ps and the miss is listed. The check was started again
-on the final layout of commit e5bfe44, but stopped by hand to free memory
-while the whole sign-off run went on, so it has not been run on the final
-views.
+The bound stays at 10 ps and the miss was listed.
+
+On the final views
+------------------
+
+``make handoff`` and ``make handoff-check`` were run again on the final
+routed layout (RTL and flow of commit e5bfe44, unchanged since; the built LEF
+and both Liberty models equal the committed copies in views/ byte for byte).
+Every port is within the bound:
+
+.. code-block:: text
+
+   hold, model against block, inputs: 621 ports, largest difference -7.84 ps (axi_bid[2])
+   hold, model against block, outputs: 1406 ports, largest difference -0.43 ps (ack_out_tdata[42])
+   setup, block against own, inputs: 621 ports, largest difference -0.84 ps (rx_tdata[474])
+   setup, block against own, outputs: 1406 ports, largest difference +0.84 ps (fwd_tdata[15])
+   setup, model against block, inputs: 621 ports, largest difference -8.19 ps (axi_bid[2])
+   setup, model against block, outputs: 1406 ports, largest difference -0.97 ps (ack_out_tdata[29])
+   not compared: apb_rst_n rst_n
+   handoff check: every port within 10 ps
+
+``axi_bid[2]`` is still the largest difference, with the model on the safe
+side (68.12 ps of setup slack against 77.14 ps in the block at SS, 53.08
+against 60.62 ps of hold at FF): its input net is long, and the model reduces
+it to one pin capacitance. ``make handoff-check-negative`` on the same views
+failed as it should (1,551 differences over 10 ps with the FF model timed at
+SS).

@@ -194,6 +194,21 @@ minimum would show it.
 
 The second is mutant 103 above: no output reads the flags it changes.
 
+The third was caught on a copy of the RTL with the fault in every record, but
+the sign-off command plants a mutant in one generated record
+(``g_record[4]``), and the stall case held only eight records, which came at
+the same place of each stall, among the first ones picked before the port
+stalled. The case now stalls seven frames at a time, for three turns through
+the 256 records (110 stalls); since 7 is prime to 256, every record comes at
+least once among the last three of a stall, and the run checks that every
+record completed in it with no other outcome than good. On copies of the RTL
+with the fault in record 4 alone and in record 201 alone, the ``errors`` run
+failed (``record 4 completed with outcomes 10001``, and the same for 201); on
+the RTL all 16 bench runs pass (``make bench``). In the whole sign-off run of
+commit 69010fa the command's mutant check caught 29 of 30 over all modules
+and 19 of 20 in control logic; the survivors are mutant 0 and mutant 103,
+both above, and this fault is caught.
+
 Not checked
 -----------
 

@@ -1,40 +1,113 @@
-Whole sign-off run of commit e5bfe44 and the release attempt
-============================================================
+Release 1.0: the whole sign-off run and the release run
+======================================================
 
-A clean checkout of commit e5bfe44 with an empty build folder ran ``make
-signoff SIGNOFF_FLAGS=--record`` (synthesis, layout, hand-off views, the whole
-sign-off run with ``--record``, then the own checks). The layout came out
-byte for byte equal to the working build's. The run ended:
+Release 1.0 is commit 69010fa for the RTL, the bench, the constraints and the
+flow, with the pending list of the commit after it. Every run below started
+from a clean checkout with an empty build folder.
+
+Whole run of commit 69010fa
+---------------------------
+
+A clean checkout of commit 69010fa ran ``make signoff SIGNOFF_FLAGS=--record``
+(synthesis, layout, pictures, hand-off views, the whole sign-off run, then the
+own checks, the clock report and the IR map). Synthesis and layout took about
+five minutes; the sign-off run took 7,821 s, with the release run below
+sharing the machine for its last hour and a half. The layout and every view
+came out byte for byte equal to those of commit e5bfe44, whose RTL and flow
+are the same. The run ended:
 
 .. code-block:: text
 
    PASS  lock rebuilt size structure design bench crossings equiv coverage rtl
-         gatesim mutants drc grid lvs power placement macros electrical
-         parasitics slack corners ir routing goals
+         gatesim mutants drc lvs placement grid electrical parasitics slack
+         corners power macros ir routing goals
    N/A   frozen (the configuration freezes nothing), antenna (the kit has no
-         antenna rules), levels, faults, record (figures written, not compared)
-   ERROR clocks, sdc, constrained, exceptions
-         error run: openroad had not finished after 60 minutes
+         antenna rules), levels (no hardened block), faults (none listed),
+         record (18 figures written, not compared)
+   FAIL  clocks, sdc, constrained, exceptions
+         fail pending/*: nothing fails under the pending row rotuma_crf:clocks: remove the row
    SIGNOFF FAIL rotuma_crf (not signed off): 25 passed
    figures: synth_cells=86218 die_area_um2=65841 core_area_um2=64283
-            cell_area_um2=17845 power_mw=81.686 setup_slack_ns=0.005744
-            hold_slack_ns=0.007713 ir_drop_pct=1.74
+            cell_area_um2=17845 wire_length_um=9.3772e+05 power_mw=81.686
+            setup_slack_ns=0.005744 hold_slack_ns=0.007713
+            timed_endpoints=1.0125e+05 exceptions=8 excepted_endpoints=598
 
-The four errors are one timing audit of the func and shift modes at SS,
-which ran past its time limit. The whole run of commit 899e088 passed the
-same checks, on a layout without the routed slew repair. This run shared the
-machine with the release run and with CI, and the audit was not run again,
-so whether it needs more time or hangs on the new layout is not known. It
-stays in signoff/pending.
+The four failures are the four pending rows of the timing audit that timed
+out in the run of commit e5bfe44. With every tool given twice the default
+time-out (``patience``), the audit finished in this run and found nothing, so
+the rows themselves failed. The next commit removes them, and a run of the
+four checks alone on the same build, from a checkout of that commit, stands
+for them (below). Mutants: 29 of 30 caught over all modules and 19 of 20 in
+control logic (survivors 0 and 103, runs/mutants.rst); the fault that the
+stall case was written for is now caught in the one record where the command
+plants it.
 
-The own checks on that layout: scan shift passed through all 16 chains (and
-failed on a broken chain), the four-state reset check passed (and failed on a
-missing reset), SLVT 2.10%, gated flops 99.84% with all 3,398 register-level
-gates below a unit gate, utilisation 49.31% (missed), no SRAM enabled at
-idle. The power shares had not finished when the session ended, so the idle
-and 25% load figures on this layout are not measured.
+Worst paths of the run (sign-off ``slack`` and ``clocks``):
 
-The release run (``signoff run signoff/rotuma_crf.toml --release --out
-build/signoff_release``) was started on the same build beside the whole run.
-It passed 13 checks and was killed at 504 s with exit 137, out of memory. It
-was not started again, release 1.0 was not made and no tag was set.
+.. code-block:: text
+
+   setup/func/SS        +5.7 ps   axi_bvalid to u_pbuf.u_clock_gate.u_icg/ENA
+   output_setup/func/SS +79.1 ps  u_records.relay_open to ack_in_tready
+   hold/func/SS         +31.9 ps  u_pbuf line_beat0[358] to line_beat1[263]/SI
+   hold, every corner   +7.7 ps   (figure hold_slack_ns)
+   port_skew/func/SS/clk 18.2 ps (at most 47.15), 0 of 2,507 port registers over
+   clock slew at TT     39.4 ps (at most 60), 0 of 21,800 pins over
+
+An earlier whole run, of commit ee0909c, failed ``coverage``: the simulator's
+coverage build of that run evaluated both sides of a null-handle guard in the
+bench (``index_frame[index] != null && !index_frame[index].completed``) and
+stopped the ``workload`` run on the null handle. Two later builds of the same
+files did not show it, so the simulator's code for that expression is not the
+same from build to build. Commit 69010fa tests every handle for null in a
+statement of its own, and the run above was started again from it.
+
+Own checks on the final layout
+------------------------------
+
+From ``make signoff`` of the same checkout (``make own-checks``, ``make
+clock-report``, ``make ir-map``):
+
+.. code-block:: text
+
+   scan shift          16 chains shift on the routed netlist; a broken chain fails
+   reset check         no unknown control output after reset; a missing reset fails
+   SLVT share          2.10% of routed cells (at most 25%)
+   clock gating        99.84% of flops gated, all 3,398 register-level gates below a unit gate
+   utilisation         49.31% routed, against 47% within one point: FAIL
+   power shares        idle 2.4%, 25% load 39.5% of full-load standard cells (32.87 mW)
+   SRAMs at idle       0 of 10 enabled
+   clock report, SS    first 352.6, mean 370.6, latest 434.8 ps, skew 51.7 ps: FAIL (cap 350 ps)
+   clock report, FF    first 208.4, mean 220.8, latest 255.7 ps, skew 28.9 ps
+
+The power shares were measured by ``make power`` on the same layout in a
+clean checkout of commit e5bfe44 (same RTL, netlist and layout), and again in
+this run.
+
+Release run
+-----------
+
+``signoff run signoff/rotuma_crf.toml --release -j 4 --out
+build/signoff_release`` ran on the same build, started once the whole run had
+reached its timing audit. Its verdict and figures are below.
+
+The release run had not finished when this record was written.
+
+Audit run on the commit that removes the rows
+---------------------------------------------
+
+``signoff run signoff/rotuma_crf.toml --only clocks,sdc,constrained,exceptions
+--out build/signoff_audit2``, from a checkout of commit b512771 on the build of
+the whole run, had not finished when this record was written.
+
+What is closed and what is open
+-------------------------------
+
+Closed: the review's functional fixes (F1 to F3) and records (F6 to F8), setup
+and hold at every corner, DRC, LVS, IR drop, the die-area goal, the port
+budgets, the hand-off views and their check (every port within 10 ps), scan,
+reset, SLVT, gating and the power shares. Open, with three well-founded
+attempts each and listed in signoff/pending: the 350 ps insertion cap (434.8
+ps, runs/clock_tree.rst) and the routed utilisation (49.31% against 47 within
+one point, runs/closure.rst). Because the release bars allow nothing open, the
+block is not signed off, and the release is made on the best routed database
+as the hand-off asks.

@@ -79,3 +79,12 @@ marked; hold is at FF. Area is standard cells and macros.
      - not run
      - 31,926
      - closure after the review
+   * - release 1.0, whole run from a clean checkout (commit 69010fa)
+     - sign-off (FAIL: four stale pending rows; 25 passed)
+     - +5.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 31,926
+     - release 1.0

@@ -420,8 +420,12 @@ functional rows changed the RTL after the freeze.
      - The latest ``clk`` sink arrived 407.9 ps after the clock pin at SS,
        against 350.
      - serious
-     - See the clock tree rows of the run records.
-     - own clock report
+     - Unit gates at their sinks' centre, larger leaf clusters and shorter
+       steps cut the stock tree by 35 ps at the tree stage; the routed
+       latest sink is 434.8 ps, so the cap is still missed after three
+       structures and stays open. The routed tree is drawn by
+       ``make picture-clock``.
+     - own clock report; runs/clock_tree.rst
    * - F5
      - The routed layout filled 50.4% of a core sized from the synthesized
        netlist.

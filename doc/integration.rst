@@ -153,26 +153,25 @@ every macro figure below is an estimate.
      - macros
      - from
    * - full load (``workload`` run, 4 KB writes back to back)
-     - 32.87 mW in the traffic window; 35.22 mW over the whole run
-     - 2.82 mW from their Liberty views in the traffic window; 46.47 mW at
+     - 47.87 mW in the traffic window; 35.22 mW over the whole run
+     - 25.39 mW from their Liberty views in the traffic window; 46.47 mW at
        the specification's per-macro figures over the whole run
      - own power check; sign-off ``power`` (81.69 mW in all)
    * - 25% load (``load25`` run)
-     - 12.99 mW, 39.5% of full load
+     - 12.99 mW, 27.1% of full load
      - 8.01 mW from their Liberty views
      - own power check
    * - idle (``idle`` run, chains enabled, no traffic)
-     - 0.79 mW, 2.4% of full load
+     - 0.79 mW, 1.7% of full load
      - 1.55 mW, leakage alone; no macro is enabled
      - own power check
 
 The own check (``make power``) runs each load twice on the final netlist,
 with activity recorded from the start and from the end of its traffic, and
 takes the difference, so that set-up traffic is left out. The sign-off figure
-counts the whole ``workload`` run, set-up included, at 943 ps. The macros'
-figures from their Liberty views do not follow the load (8.01 mW at 25% load
-against 2.82 mW at full load); the cause was not analysed, and the power
-limits of the specification are judged on standard cells only. The IR
+counts the whole ``workload`` run, set-up included, and its mean is lower
+than the traffic window's. The power limits of the specification are judged
+on standard cells only. The IR
 analysis takes the sign-off figure at 1.25 times. The figures are those of
 the final layout, from the whole sign-off run of commit 69010fa and its own
 checks (runs/release_1_0.rst).

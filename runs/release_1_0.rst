@@ -74,14 +74,16 @@ clock-report``, ``make ir-map``):
    SLVT share          2.10% of routed cells (at most 25%)
    clock gating        99.84% of flops gated, all 3,398 register-level gates below a unit gate
    utilisation         49.31% routed, against 47% within one point: FAIL
-   power shares        idle 2.4%, 25% load 39.5% of full-load standard cells (32.87 mW)
+   power shares        idle 1.7%, 25% load 27.1% of full-load standard cells (47.87 mW)
    SRAMs at idle       0 of 10 enabled
    clock report, SS    first 352.6, mean 370.6, latest 434.8 ps, skew 51.7 ps: FAIL (cap 350 ps)
    clock report, FF    first 208.4, mean 220.8, latest 255.7 ps, skew 28.9 ps
 
-The power shares were measured by ``make power`` on the same layout in a
-clean checkout of commit e5bfe44 (same RTL, netlist and layout), and again in
-this run.
+Every load annotated 132,636 driver pins. An earlier ``make power`` on the
+same layout, in the clean checkout of commit e5bfe44, annotated only 103,698
+at full load and read 32.87 mW (shares 2.4% and 39.5%), and the check passed
+it: the check does not compare the annotated pins between the loads, which
+is listed as a weakness. Those figures are not used.
 
 Release run
 -----------

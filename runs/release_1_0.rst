@@ -1,8 +1,8 @@
 Release 1.0: the whole sign-off run and the release run
 ======================================================
 
-Release 1.0 is commit 69010fa for the RTL, the bench, the constraints and the
-flow, with the pending list of the commit after it. Every run below started
+Release 1.0 is to be commit 69010fa for the RTL, the bench, the constraints
+and the flow, with the pending list of the commit after it. Every run below started
 from a clean checkout with an empty build folder.
 
 Whole run of commit 69010fa
@@ -89,10 +89,22 @@ Release run
 -----------
 
 ``signoff run signoff/rotuma_crf.toml --release -j 4 --out
-build/signoff_release`` ran on the same build, started once the whole run had
-reached its timing audit. Its verdict and figures are below.
+build/signoff_release`` was started on the same build once the whole run had
+reached its timing audit. Twenty checks passed (lock, rebuilt, size,
+design, structure, bench, placement, coverage, equiv, crossings, rtl, lvs,
+grid, gatesim, power, macros, electrical, parasitics, slack, corners; frozen
+and antenna not applicable). About 65 minutes in, with the whole run's
+routing check, its timing audit and the release run's own checks on the
+machine at once, the kernel ran out of memory and killed the release run's
+main process (11 GB resident); the run left no verdict. This is the second
+release run lost to memory beside a whole run.
 
-The release run had not finished when this record was written.
+A second release run, alone but for the audit run below, was started at the
+end of this record's session from a checkout of the final commit on the same
+build (``--out build/signoff_release2``). Its result is not in this record.
+Until a release run ends with a verdict on record, no ``v1.0`` tag is set.
+Whatever else it finds, its bars allow nothing open, and signoff/pending
+holds two open targets, so it cannot pass.
 
 Audit run on the commit that removes the rows
 ---------------------------------------------
@@ -110,6 +122,6 @@ budgets, the hand-off views and their check (every port within 10 ps), scan,
 reset, SLVT, gating and the power shares. Open, with three well-founded
 attempts each and listed in signoff/pending: the 350 ps insertion cap (434.8
 ps, runs/clock_tree.rst) and the routed utilisation (49.31% against 47 within
-one point, runs/closure.rst). Because the release bars allow nothing open, the
-block is not signed off, and the release is made on the best routed database
-as the hand-off asks.
+one point, runs/closure.rst). The block is not signed off, and the release is
+to be made on the best routed database, as the hand-off allows once three
+attempts have missed a target.

@@ -110,8 +110,21 @@ Audit run on the commit that removes the rows
 ---------------------------------------------
 
 ``signoff run signoff/rotuma_crf.toml --only clocks,sdc,constrained,exceptions
---out build/signoff_audit2``, from a checkout of commit b512771 on the build of
-the whole run, had not finished when this record was written.
+--out build/signoff_audit2``, from a checkout of commit b512771 (the rows
+removed) on the build of the whole run, beside the release runs:
+
+.. code-block:: text
+
+   PASS  exceptions   3 of 3 items passed, 5745 s
+   PASS  clocks       16 of 16 items passed, 5746 s
+   PASS  constrained  19 of 19 items passed, 5746 s
+   PASS  sdc          21 of 21 items passed, 5747 s
+   figures: timed_endpoints=1.0125e+05 exceptions=8 excepted_endpoints=598 max_delays_ns=10.943
+   SIGNOFF PARTIAL rotuma_crf (not signed off): 4 passed
+
+So every check of the whole run passes its content on this build, and the
+verdict is held back only by the two open targets. No whole run was made
+from the commit with the rows removed.
 
 What is closed and what is open
 -------------------------------

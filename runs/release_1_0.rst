@@ -101,7 +101,10 @@ release run lost to memory beside a whole run.
 
 A second release run, alone but for the audit run below, was started at the
 end of this record's session from a checkout of the final commit on the same
-build (``--out build/signoff_release2``). Its result is not in this record.
+build (``--out build/signoff_release2``). When this record was written it had
+passed 27 checks (every check but routing, goals and the record ones, frozen
+and antenna not applicable, clocks, sdc, constrained and exceptions
+included) and had not yet given a verdict.
 Until a release run ends with a verdict on record, no ``v1.0`` tag is set.
 Whatever else it finds, its bars allow nothing open, and signoff/pending
 holds two open targets, so it cannot pass.

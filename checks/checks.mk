@@ -189,8 +189,9 @@ power: $(POWER_REPORTS)
 	IDLE_SHARE_MAX=$(IDLE_SHARE_MAX) PARTIAL_SHARE_MAX=$(PARTIAL_SHARE_MAX) \
 	  tclsh checks/power_ratios.tcl $(POWER_REPORTS) | tee $(POWER_DIR)/shares.txt
 
-# Each share limit is set just below its measured figure in turn, and the
-# full-load report stands in for the idle one to show enabled macros.
+# Each share limit is set just below its measured figure in turn, the
+# full-load report stands in for the idle one to show enabled macros, and a
+# copy of the 25% report with one annotated pin fewer shows a short annotation.
 power-negative: $(POWER_REPORTS)
 	@full=$$(awk '/^figure standard_cell_mw /{print $$3}' $(POWER_DIR)/workload.rpt); \
 	  idle=$$(awk '/^figure standard_cell_mw /{print $$3}' $(POWER_DIR)/idle.rpt); \
@@ -214,6 +215,14 @@ power-negative: $(POWER_REPORTS)
 	@grep -q 'macros are enabled while idle' $(POWER_DIR)/negative_macros.log \
 	  || { echo "power: the macros case failed without the enabled macros" >&2; exit 1; }
 	@echo "macros: failed as expected"
+	@awk '$$1 == "figure" && $$2 == "annotated_pins" { $$3 = $$3 - 1 } { print }' $(POWER_DIR)/load25.rpt > $(POWER_DIR)/negative_annotation.rpt
+	@if IDLE_SHARE_MAX=100 PARTIAL_SHARE_MAX=100 tclsh checks/power_ratios.tcl \
+	    $(POWER_DIR)/idle.rpt $(POWER_DIR)/negative_annotation.rpt $(POWER_DIR)/workload.rpt > $(POWER_DIR)/negative_annotation.log 2>&1; then \
+	  echo "power: the annotation case passed" >&2; exit 1; \
+	fi
+	@grep -q 'annotated driver pins differ between loads' $(POWER_DIR)/negative_annotation.log \
+	  || { echo "power: the annotation case failed without the differing counts" >&2; exit 1; }
+	@echo "annotation: failed as expected"
 
 clean::
 	rm -rf $(CHECK_DIR)

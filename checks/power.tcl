@@ -96,6 +96,7 @@ dict for {name counts} $nets {
 }
 puts [format "activity window %.1f ns, %d driver pins set, %d simulated nets not in the layout, %d nets unknown in the window" \
   [expr {$window * 1e9}] $annotated $unmatched $unknown_nets]
+puts "figure annotated_pins $annotated"
 report_activity_annotation
 
 # MACRO ENABLES

@@ -28,6 +28,20 @@ puts [format "%-10s %12.3f %12.1f %8s" 25% $partial $partial_share $partial_shar
 puts [format "%-10s %12.3f %12.1f %8s" idle $idle $idle_share $idle_share_max]
 
 set faults {}
+
+# SAME ANNOTATION AT EVERY LOAD
+# Each load simulates the same netlist, so each must set activity on the same
+# number of driver pins; a short annotation reads low power and would pass.
+set pins_full [figure $full_report annotated_pins]
+set pins_partial [figure $partial_report annotated_pins]
+set pins_idle [figure $idle_report annotated_pins]
+puts "annotated driver pins: full $pins_full, 25% $pins_partial, idle $pins_idle"
+if {$pins_full != $pins_partial || $pins_full != $pins_idle} {
+  lappend faults "annotated driver pins differ between loads: full $pins_full, 25% $pins_partial, idle $pins_idle"
+}
+if {$pins_full <= 0} {
+  lappend faults "no driver pin is annotated at full load"
+}
 set idle_macros [figure $idle_report enabled_macros]
 puts "macros enabled while idle: $idle_macros"
 if {$idle_macros != 0} {

@@ -173,8 +173,9 @@ counts the whole ``workload`` run, set-up included, and its mean is lower
 than the traffic window's. The power limits of the specification are judged
 on standard cells only. The IR
 analysis takes the sign-off figure at 1.25 times. The figures are those of
-the final layout, from the whole sign-off run of commit 69010fa and its own
-checks (runs/release_1_0.rst).
+the final layout, from the whole sign-off run of commit fa36e09 and its own
+checks, where every load annotated the same 132,636 driver pins; the run of
+commit 69010fa gave the same figures (runs/release_1_0.rst).
 
 Power grid and bumps
 --------------------
@@ -186,6 +187,17 @@ checkerboard, with 16 um pads on the M9 straps: 7 columns and 3 rows, 21
 bumps, as the block's IR analysis assumes (signoff/rotuma_crf.bumps.toml
 holds the feed points). The drop limit of 3% per rail at 1.25 times
 full-load power is shared with the chip's grid above the bumps.
+
+.. image:: images/rotuma_crf_ir.png
+   :width: 640
+
+The IR map is drawn by ``make ir-map`` from the sign-off ``ir`` check of the
+whole run of commit fa36e09: VDD on the left, VSS on the right, the worst pin
+of each 2 um bin coloured on a scale of 0 to 12.5 mV, grey where a bin has no
+pins, the macros as grey blocks. The worst drop is 11.37 mV on VDD and
+12.17 mV on VSS, 1.74% of the 0.7 V at which the analysis solves, with the
+macros' power taken from their Liberty views (an estimate). The chip's own
+drop from its bumps to the block's M9 straps comes on top.
 
 Scan
 ----

@@ -106,3 +106,67 @@ stay in signoff/pending with these figures.
 
 Not run here: the whole sign-off run of this layout is recorded separately,
 from a clean checkout.
+
+What the routed area is made of
+-------------------------------
+
+To see where the 843 um\ :sup:`2` over the 48% bound sit, the final layout of
+the clean checkout of commit fa36e09 (the same layout as e5bfe44 and
+69010fa) was read instance by instance, grouping cells by the name the
+repair gives them. Taps and fillers are left out, as the utilisation check
+leaves them out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um\ :sup:`2`)
+   * - scan flops (SDFH)
+     - 21,791
+     - 7,943.0
+   * - clock gates
+     - 3,409
+     - 947.3
+   * - hold buffers
+     - 10,201
+     - 841.5
+   * - inverters added by setup rebuffering
+     - 16,909
+     - 823.4
+   * - buffers added by setup rebuffering
+     - 8,643
+     - 822.8
+   * - slew buffers from the routed repair
+     - 5,042
+     - 416.5
+   * - clock tree buffers
+     - 960
+     - 142.4
+   * - port buffers
+     - 2,004
+     - 150.8
+   * - all other logic
+     - (rest)
+     - 5,757.2
+   * - all standard cells
+     - (sum)
+     - 17,844.9
+   * - the ten macros
+     - 10
+     - 13,853.3
+
+Repair cells (hold, rebuffering and slew) hold 2,904 um\ :sup:`2`, 4.5 points
+of the core. The hold buffers end mostly on scan paths: of the inputs they
+drive, 2,270 are scan inputs of flops, 2,079 are inverters (the Q inverters
+of the scan flops, which have only QN), 510 are other buffers and 288 are data
+inputs. The flow's layout logs of the same build show where they come from: 6,505
+at the clock tree stage (the larger round for 2,855 endpoints short of
+hold), 2,326 on global routes, and 1,367 in the ECO stage on the routed
+database, which also adds 4,922 slew drivers and 4,883 setup buffers; the
+flow's area report goes from 48% after routing to 50% (its own count, with
+taps) after the ECO. Delay cells, which would meet the
+same hold with fewer and smaller cells, are barred from repair along with
+every other ``xp`` size; freeing them and ordering the scan chains for hold
+are the next attempts at this target, not made here (each changes the
+layout that every other figure of the release comes from).

@@ -88,3 +88,12 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 31,926
      - release 1.0
+   * - release 1.0, whole run from a clean checkout (commit fa36e09)
+     - sign-off (PASS, 29 passed); own checks miss insertion and utilisation
+     - +5.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 31,926
+     - release 1.0

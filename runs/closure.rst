@@ -167,6 +167,43 @@ database, which also adds 4,922 slew drivers and 4,883 setup buffers; the
 flow's area report goes from 48% after routing to 50% (its own count, with
 taps) after the ECO. Delay cells, which would meet the
 same hold with fewer and smaller cells, are barred from repair along with
-every other ``xp`` size; freeing them and ordering the scan chains for hold
-are the next attempts at this target, not made here (each changes the
-layout that every other figure of the release comes from).
+every other ``xp`` size.
+
+A fourth attempt at the target freed them: the same commit, fa36e09, laid
+out again with the four delay cells (HB1xp67 to HB4xp67, R and L flavours)
+taken off the repair's barred list in the flow's common and ECO scripts,
+nothing else changed. From the flow's own reports and the same count of the
+layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release layout
+     - delay cells freed
+   * - hold cells, area (um\ :sup:`2`)
+     - 841.5
+     - 548.1
+   * - all standard cells (um\ :sup:`2`)
+     - 17,844.9
+     - 17,538.6
+   * - routed utilisation
+     - 49.31%
+     - 48.83%
+   * - flow's routed setup at SS, ``clk`` and SRAM groups
+     - -2.7 ps (2 endpoints)
+     - -2.6 ps (1 SRAM write endpoint)
+   * - flow's routed hold at FF
+     - +6.6 ps
+     - +4.9 ps
+   * - nets over the flow's slew limit
+     - 129
+     - 282
+
+The repair took the smallest delay cell as its general buffer too (4,984
+rebuffering and 978 slew cells), so most of the gain came there as well as
+in hold. The layout still misses the bound by 0.83 points and reads worse
+slew, so it was not taken into the release, and no sign-off run was made of
+it. What remains of the gap is the ECO stage on the routed database, which
+added 1,291 um\ :sup:`2` in this layout to meet sign-off's slew and setup
+aim; meeting the bound would need that aim met before routing.

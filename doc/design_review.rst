@@ -431,8 +431,11 @@ functional rows changed the RTL after the freeze.
        netlist.
      - minor
      - The core is sized from the routed area at 47%, capped by the die-area
-       goal; the own check holds 47% within one point.
-     - own utilisation check (and its failing case)
+       goal; the own check holds 47% within one point. The routed layout of
+       the release fills 49.31%, and a fourth attempt with the delay cells
+       freed for repair 48.83%, so the target stays open, listed with its
+       figure.
+     - own utilisation check (and its failing case); runs/closure.rst
    * - F6
      - The plan kept the estimate of 50,000 cells against about 82,000
        synthesized.

@@ -97,3 +97,12 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 31,926
      - release 1.0
+   * - release 1.0, release run on the build of the whole run (commit fa36e09)
+     - sign-off ``--release`` (PASS, 30 passed, figures compared)
+     - +5.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 31,926
+     - release 1.0

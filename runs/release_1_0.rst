@@ -107,7 +107,7 @@ committed runs/signoff.csv (20 items). The notes are those of the whole run.
 The release run judges what the sign-off command checks; the clock insertion
 cap and the routed utilisation are the project's own targets, judged by the
 own checks above, and they stay open in signoff/pending. The commit that
-records this run is tagged ``v1.0``.
+records this run and the CI figure is tagged ``v1.0``.
 
 Earlier attempts
 ----------------

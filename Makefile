@@ -68,7 +68,7 @@ include checks/checks.mk
 # the final layout. Each step runs even when an earlier one fails, and the
 # summary names the file behind every figure and fails unless all passed.
 FINAL_CHECKS := CHECK_NETLIST=$(BUILD_DIR)/layout/6_final.v CHECK_DEF=$(BUILD_DIR)/layout/6_final.def \
-  CHECK_SPEF=$(BUILD_DIR)/layout/6_final.spef
+  CHECK_SPEF=$(BUILD_DIR)/layout/6_final.spef CHECK_CHAINS=$(BUILD_DIR)/layout/scan_chains_cts.txt
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 SIGNOFF_FLAGS ?=

@@ -191,6 +191,9 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 
+# SCAN ORDER BY LEAF
+source [file dirname [info script]]/scan_reorder.tcl
+
 # REPAIR
 repair_design
 repair_timing -setup

@@ -51,7 +51,7 @@ $(LAYOUT_DIR)/3_place.def: $(LAYOUT_DIR)/3_place.odb
 
 # CLOCK TREE
 $(LAYOUT_DIR)/4_cts.sha256: $(LAYOUT_DIR)/3_place.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/cts.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
+	$(call content_stamp,$(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/cts.tcl flow/scan_reorder.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_DIR)/4_cts.sha256
 	$(call run_layout,cts,$(LAYOUT_DIR)/4_cts.log)

@@ -398,7 +398,12 @@ Full scan uses synchronous resets throughout, since no ASAP7 scan flop has an
 asynchronous reset. The reset synchronisers' flops are left out of the chains.
 Sixteen chains are stitched by location after the first global placement,
 fifteen on ``clk`` and one on ``apb_clk``; none ends on a synchroniser's first
-stage.
+stage. Once the clock tree is built, each chain keeps its flops, its ports and
+its last flop but is stitched anew leaf by leaf, from the latest clock arrival
+at the slow corner to the earliest, so that no scan input is clocked after the
+flop that feeds it. That took the routed layout from 10,201 hold buffers
+(841 um\ :sup:`2`) to 8,746 (729 um\ :sup:`2`), and those on scan inputs from
+2,659 to 652.
 
 Each unit has one instantiated unit-level clock gate. Its enable is the OR of
 the unit's registered busy signal, the input valid that wakes it, a registered

@@ -78,6 +78,173 @@ other branch to it. The next step would be a trunk drawn on M6 and M7 with
 steps under 80 um and no padding above the farthest gate, built and balanced
 by our own script, which the tries above did not reach.
 
+A drawn trunk
+-------------
+
+We then drew the trunk by script, as the result above proposed, and let the
+tree builder work only below the unit gates (``-clk_nets``). The trial lies
+in commit 56f8846 on its own branch, not in the flow. The figures were read
+at the tree stage on a rebuild of commit 9ef6ae2 with four layout threads,
+whose stock tree reads 469.1 ps latest, 410.0 ps mean and 41.2 ps skew at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - structure
+     - latest (ps, SS)
+     - mean (ps)
+     - skew (ps)
+     - clk setup WNS (ps)
+     - FF hold WNS (ps)
+   * - stock tree
+     - the flow's tree of try 3
+     - 469.1
+     - 410.0
+     - 41.2
+     - -69.0
+     - 0.7
+   * - 6
+     - BUFx16f every 200 um from a driver at the pin to four groups of roots,
+       each root free to tap any trunk net
+     - 449.4
+     - 352.2
+     - 159.5
+     - not read
+     - not read
+   * - 7
+     - try 6 with each root tapping only a trunk driver within 60 um, 11
+       drivers sized from their load
+     - 477.4
+     - 355.6
+     - 231.3
+     - -52.5
+     - 2.7
+   * - 8
+     - try 7 with the nets behind the register gates also listed to the
+       tree builder
+     - 530.2
+     - 330.0
+     - 310.2
+     - -36.0
+     - 0.5
+
+In try 6 the choice of tap priced the wire to a root at 0.1 ps/um, far too
+little, so nine roots were wired straight to the first trunk net and the
+chains were removed as unloaded. In try 7 the unit gates were reached at
+108 to 188 ps, the forwarding buffer's gate last through three drivers.
+The design area after repair was 30,969 um2 for the stock tree, 30,876 for
+try 7 and 30,788 for try 8.
+
+The trunk was not the larger part. Measured behind the trunk, the unit trees
+that the tree builder draws one net at a time took these insertions from
+their gate's clock pin at SS (try 7).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit root
+     - sinks
+     - mean (ps)
+     - latest (ps)
+   * - u_records.u_clock_gate
+     - 8322
+     - 230.2
+     - 266.1
+   * - u_fbuf.u_clock_gate
+     - 3531
+     - 239.0
+     - 275.2
+   * - u_ingress.u_clock_gate
+     - 3267
+     - 215.6
+     - 266.9
+   * - u_ackpath.u_clock_gate
+     - 782
+     - 210.8
+     - 233.5
+   * - u_pbuf.u_clock_gate
+     - 3945
+     - 197.9
+     - 229.2
+   * - u_order.u_clock_gate
+     - 1604
+     - 145.9
+     - 170.8
+   * - flops on clk (buffered)
+     - 30
+     - 135.5
+     - 145.9
+   * - u_regs.u_clock_gate
+     - 87
+     - 128.5
+     - 142.2
+   * - u_ackpath.u_intake_gate
+     - 25
+     - 112.3
+     - 127.3
+   * - u_records.u_tick_gate
+     - 34
+     - 111.0
+     - 123.3
+   * - u_crc32c.u_clock_gate
+     - 96
+     - 104.1
+     - 116.6
+
+The largest units spend about 230 ps below their gate, so even a trunk of
+120 ps brings their sinks to some 350 ps mean, and the small units need 100
+to 130 ps more trunk delay than the large ones to meet them. Taps on the
+trunk could not give that without padding, so no try was balanced and none
+was taken through routing. Try 8 lost more, because each register gate then
+got a tree of its own that nothing balanced against its neighbours.
+
+Two parts were left undone. The trunk nets carried a rule of five times the
+width, but the tree stage priced them as the estimator does for clock trunks,
+and we did not confirm that it reads the wider width. A trunk that meets the
+cap also needs the unit trees of the four large units brought near 150 ps,
+for example with larger register gates or leaf clusters built across the
+register gates of a unit.
+
+Figures used for the stage budget
+---------------------------------
+
+The platform's layer RC gives M6 11.9 ohm/um and 0.176 fF/um, and M7
+12.5 ohm/um and 0.147 fF/um, at the minimum width of 0.032 um. At five times
+the width (0.16 um, the next entry of the width tables) the resistance is a
+fifth, 2.4 and 2.5 ohm/um. The platform gives no capacitance for the wider
+wire, and we took 0.25 fF/um for sizing the drivers. For comparison the
+tree's M5 estimate is 19.3 ohm/um and 0.172 fF/um.
+
+.. list-table:: Buffer delay at SS, LVT, 20 ps input slew, rising
+   :header-rows: 1
+
+   * - cell
+     - 23 fF
+     - 46 fF
+     - 92 fF
+     - 184 fF
+   * - BUFx12f
+     - 29.5
+     - 40.0
+     - 60.6
+     - 101.6
+   * - BUFx16f
+     - 30.0
+     - 38.4
+     - 54.4
+     - 86.2
+   * - BUFx24
+     - 32.4
+     - 39.1
+     - 51.4
+     - 75.0
+
+A step of 200 um on five-fold M7 has 500 ohm and some 50 fF, about 12 ps of
+wire, and a BUFx16f driving it with the next driver's pin takes about 45 ps,
+so we chose 200 um steps of BUFx16f, about 57 ps a step and three steps to the
+farthest gate.
+
 Picture of the final tree
 -------------------------
 

@@ -107,6 +107,15 @@ set apb_scan_ports [list "scan_in\[$apb_scan_chain\]" "scan_out\[$apb_scan_chain
 set_port_budget $core_scan_ports $core_clock [expr {0.4 * $core_period}] [expr {0.4 * $core_period}]
 set_port_budget $apb_scan_ports $apb_clock [expr {0.4 * $apb_period}] [expr {0.4 * $apb_period}]
 
+# SCAN ENABLE IN LAYOUT
+# Scan enable is held at 0 in func and at 1 in shift, so no signed-off path starts at it. It
+# changes only between shift and capture, under the 10 ns shift clock, so the layout mode gives its
+# paths that period. Repair then builds it a tree for fanout and slew instead of one for a 943 ps
+# setup that no mode asks for.
+if {$mode eq "layout"} {
+    set_max_delay [expr {0.6 * $apb_period}] -from [get_ports scan_en]
+}
+
 # RESETS
 if {$mode eq "shift"} {
     set_port_budget rst_n $core_clock $core_shift_budget $core_shift_budget

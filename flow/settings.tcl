@@ -78,7 +78,7 @@ set sram_clock_buffer BUFx12f_ASAP7_75t_L ;# a BUFx4f on a macro clock pin took 
 set sram_tap_window 10          ;# ps around the arrival of the register branches
 set hold_margin 5               ;# ps at FF
 set eco_setup_margin 10         ;# ps at SS, the routed repair's aim
-set eco_max_slew 100             ;# ps at SS on data nets in the routed repair
+set eco_max_slew 110             ;# ps at SS on data nets in the routed repair
 
 # DETAILED ROUTING
 set route_threads 8

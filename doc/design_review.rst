@@ -555,3 +555,79 @@ worked cases through the relay pacing and the epoch rule.
      - minor
      - Unit table updated.
      - none
+
+Review of release 1.0
+---------------------
+
+Release 1.0 was read against its two open targets, the 350 ps insertion cap
+and 47% routed utilisation. The rows name the run that answers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The clock structures tried did not count as three designed attempts:
+       two were never balanced and three were the stock tree with other
+       settings. Every sink was over the cap.
+     - serious
+     - A trunk drawn by script with five-fold M6 and M7 was built in three
+       forms; none could be balanced, because the large units' own trees take
+       198 to 239 ps below their gates. Regional copies of the unit gates were
+       built and balanced by the tree builder and gained 17 ps at the tree
+       stage, then lost with scan enable out of setup repair. The stage budget
+       and the unit trees' figures are in the plan. The cap stays listed: of
+       the attempts counted, one (the regional gates) meets the definition in
+       full.
+     - clock tree record, drawn trunk and regional gates
+   * - G2
+     - The register-level gates were not weighed.
+     - minor
+     - At least 16 flops a gate: 788 gates for 3,409, 3,965 more cells, 268
+       um\ :sup:`2` less routed, the latest sink 21 ps later. Not taken.
+     - closure record, area recovery
+   * - G3
+     - Hold buffers on scan paths, because the chains were ordered before the
+       tree.
+     - serious
+     - Each chain is stitched again after the tree, leaf by leaf from late to
+       early arrival. Hold buffers fell from 10,201 to 8,746 and those on scan
+       inputs from 2,659 to 652. Delay cells for hold alone were measured and
+       not taken (slew misses tripled). The scan shift check on the final
+       netlist passes with the new chain list and still fails on a broken
+       chain.
+     - closure record; scan shift check of the final netlist
+   * - G4
+     - Setup and slew repair cells were not traced to their nets.
+     - serious
+     - Traced by net class. Half the setup cells (13,445, 838 um\ :sup:`2`)
+       were a timing tree on ``scan_en``, which the layout mode timed at
+       943 ps although no signed-off mode times it. The layout mode now bounds
+       it at the shift period, and the routed repair's slew bound is 110 ps.
+       High-fanout enables (335 um\ :sup:`2`) were left as they are.
+     - closure record, repair cells by net
+   * - G5
+     - The outline: 47% needs the routed cells and macros at or under
+       30,856 um\ :sup:`2` in the core held by the die-area goal.
+     - serious
+     - With G3 and G4 the flow's layout of commit de924d1 holds
+       30,757 um\ :sup:`2`, 47.85% of the unchanged core.
+     - whole run of de924d1 (release 1.1 record)
+   * - G6
+     - The worst setup path, from ``axi_bvalid`` to the placement buffer's
+       unit gate, depends on where the trunk puts that gate's clock.
+     - minor
+     - The plan times it from the mean arrival to the gate's clock pin and
+       keeps it in the budget.
+     - plan, port paths to the unit gates
+   * - G7
+     - The landed repository carries no release tag, so the README is what
+       names the commit.
+     - minor
+     - The README and the run records name the commits of each release.
+     - README

@@ -391,6 +391,13 @@ so the tester controls the resets. Two timing modes are signed off: ``func``
 with ``scan_en`` and ``scan_mode`` at 0, and ``shift`` with both at 1 and both
 clocks at 10 ns.
 
+The layout flow uses a third set of constraints, in which ``scan_en`` is free
+so that the shift paths get hold repair. Because no signed-off mode starts a
+path at ``scan_en``, which changes only between shift and capture under the
+10 ns shift clock, its own paths are bounded there at 6 ns, not at the
+functional period. At 943 ps they had drawn a timing tree of 13,445 buffers
+on the port.
+
 Scan and clock gating
 ---------------------
 
@@ -411,7 +418,10 @@ copy of its reset, and the register-bus strobe or tick that writes it, so
 neither a first beat, a reset nor a configuration write is lost. Synthesis
 infers register-level gates below the unit gates from valid-qualified register
 enables. The gates' test enables take ``scan_en``. At least 85% of flops are
-behind a gate, and we aim at 92%.
+behind a gate, and we aim at 92%. Synthesis groups about six flops under a
+register gate. A grouping of at least 16 flops a gate was measured and not
+taken, because it raised the latest clock sink by 21 ps for 268 um\ :sup:`2`
+of routed area.
 
 Floorplan
 ---------
@@ -501,10 +511,69 @@ The tree builder balances the branches, so every unit gate is reached at about
 the time of the farthest one, the forwarding block's in the southeast, and the
 trunk to the placement block above wanders to match it. Each level costs 30 to
 50 ps at SS, where the wires of 40 to 130 um between levels carry much of it.
-Meeting 350 ps needs about 60 ps less: two levels fewer, or a trunk with
-shorter, faster steps and no padding above the farthest gate. Three trees were
-built to that aim and none reached it; the run records give the figures, and
-the cap is listed as missed.
+
+Budget for the cap
+~~~~~~~~~~~~~~~~~~
+
+To reach about 320 ps at the tree stage, which leaves some 30 ps for routing,
+the parts at SS with the 5% late derate would be:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - stages
+     - delay (ps)
+   * - pin to the farthest unit gate, about 410 um
+     - 2 or 3 steps of up to 200 um
+     - 120
+   * - unit gate (ICGx8DC)
+     - 1
+     - 30
+   * - unit tree
+     - 3 buffers
+     - 105
+   * - register-level gate to the flops
+     - 1
+     - 45
+   * - derate and slew
+     -
+     - 20
+   * - total
+     - 7 or 8
+     - 320
+
+The trunk figure follows from the layer RC. At the minimum width M7 has
+12.5 ohm/um and 0.147 fF/um, so a 120 um step with a large buffer costs about
+60 ps, as the routed trunk shows. At five times the width the resistance is
+2.5 ohm/um, and a 200 um step has 500 ohm and some 50 fF. A BUFx16f drives
+that with the next driver's pin in about 45 ps, and the wire adds about 12 ps,
+so a step costs some 57 ps. The buffer delays at SS are those of the
+Liberty tables (BUFx16f 30.0 ps at 23 fF, 38.4 ps at 46 fF and 54.4 ps at
+92 fF).
+
+The unit trees do not fit this budget. Measured behind a drawn trunk, the
+large units take 198 to 239 ps mean from their gate's clock pin to their
+sinks, and the small units 104 to 146 ps. A trunk of 120 ps therefore puts
+the large units near 350 ps mean, and the small units would need 100 ps of
+delay added above their gates to meet them. Meeting the cap needs the large
+units' trees near 150 ps first. Regional copies of the unit gates did not
+achieve that with the stock builder, which pads the shorter trees back to
+the slowest. Three drawn trunks and the regional gates were tried and none
+met the cap, so it stays listed as missed.
+
+Port paths to the unit gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A unit gate's enable is timed to the gate's own clock pin, which the trunk
+reaches about 210 ps before the mean arrival at the flops, while port delays
+count from that mean. The path from ``axi_bvalid`` to the placement buffer's
+unit gate therefore has 943 ps less the 515 ps input budget, the 210 ps
+between gate and mean, the gate's setup of 90 ps and the 28 ps uncertainty,
+which leaves about 100 ps for the port buffer and the OR of the wake terms.
+It met by 5.7 ps at sign-off in release 1.0. A faster trunk with unchanged
+unit trees leaves this gap as it is, and shorter unit trees widen the
+margin, because the gate then arrives closer to the mean.
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps at a pitch that leaves
 signal tracks, and an M8 and M9 mesh. Bumps sit on a 50 um grid over the

@@ -83,7 +83,7 @@ A drawn trunk
 
 We then drew the trunk by script, as the result above proposed, and let the
 tree builder work only below the unit gates (``-clk_nets``). The trial lies
-in commit 56f8846 on its own branch, not in the flow. The figures were read
+in commit 56f8846 on the branch ``clock-trunk-trial``, not in the flow. The figures were read
 at the tree stage on a rebuild of commit 9ef6ae2 with four layout threads,
 whose stock tree reads 469.1 ps latest, 410.0 ps mean and 41.2 ps skew at SS.
 
@@ -205,6 +205,59 @@ and we did not confirm that it reads the wider width. A trunk that meets the
 cap also needs the unit trees of the four large units brought near 150 ps,
 for example with larger register gates or leaf clusters built across the
 register gates of a unit.
+
+Regional unit gates
+-------------------
+
+The unit trees are long because the large units spread over much of the
+core while each has one gate at the centre of its sinks. We therefore tried a
+copy of the unit gate for each region of about 80 um that a unit covers, on
+the same enable, each placed at the centre of its region's sinks, with the
+tree builder drawing the whole tree as before. The trial is commit cbbed09 on
+the branch ``clock-regions-trial``, not in the flow, and was run at six layout
+threads on the scan order of commit dbb8390.
+The records unit got five gates, the forwarding buffer four, the placement
+buffer three and ingress two. The tree was balanced by the builder, with a
+skew of 41.6 ps at the tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - stage
+     - latest (ps, SS)
+     - mean (ps)
+   * - one gate a unit, scan enable timed at 943 ps (commit 9ef6ae2, four
+       layout threads, from the trunk tries above)
+     - tree
+     - 469.1
+     - 410.0
+   * - regional gates of 80 um, scan enable timed at 943 ps
+     - tree
+     - 452.3
+     - 393.3
+   * - regional gates of 50 um, scan enable timed at 943 ps
+     - tree
+     - 469.1
+     - 406.9
+   * - one gate a unit, scan enable at the shift period
+     - routed
+     - 436.5
+     - 373.8
+   * - regional gates of 80 um, scan enable at the shift period
+     - routed
+     - 498.9
+     - 443.9
+
+The latest sink of the 80 um try shows why the gain was small. Its clock
+passes ten buffers before its regional gate (239 ps) and five more behind it
+before the register gate (419 ps), most of them with a fanout of one or two
+and loads of 2 to 10 fF. Those are the builder's balancing stages, not wire
+steps, so a shorter unit tree is padded back up to the slowest branch. With
+scan enable no longer repaired for setup (see the closure record) the same
+structure lost 62 ps against the single gates, which we did not explain, and
+it was not taken. The try is counted as one attempt at the cap: built as
+designed, balanced, and recorded by stage.
 
 Figures used for the stage budget
 ---------------------------------

@@ -207,3 +207,126 @@ slew, so it was not taken into the release, and no sign-off run was made of
 it. What remains of the gap is the ECO stage on the routed database, which
 added 1,291 um\ :sup:`2` in this layout to meet sign-off's slew and setup
 aim; meeting the bound would need that aim met before routing.
+
+Repair cells by net
+-------------------
+
+To find the causes we traced every repair cell of the release layout
+(commit fa36e09, final database) back to the net that it buffers, and
+classed the nets by port, macro bus, scan input, Q inverter, the 512-bit
+cut-through data, fanout of 16 or more, and the rest, first match winning.
+
+.. list-table:: Repair cells of the release layout by net class (cells / um\ :sup:`2`)
+   :header-rows: 1
+
+   * - net class
+     - setup
+     - slew
+     - hold
+   * - ports, almost all ``scan_en``
+     - 13,581 / 847.7
+     - 177 / 15.3
+     - 2,281 / 192.5
+   * - enables and selects of fanout 16 or more
+     - 2,884 / 247.7
+     - 933 / 85.7
+     - 23 / 1.7
+   * - scan inputs
+     - 4,350 / 239.4
+     - 464 / 34.2
+     - 2,647 / 203.7
+   * - cut-through data
+     - 2,287 / 159.7
+     - 1,730 / 147.2
+     - 283 / 23.3
+   * - other
+     - 2,054 / 130.4
+     - 1,096 / 84.7
+     - 643 / 52.1
+   * - Q inverters of scan flops
+     - 305 / 16.6
+     - 313 / 23.7
+     - 4,004 / 343.6
+   * - macro buses
+     - 53 / 4.4
+     - 321 / 24.8
+     - 315 / 24.2
+
+One net holds half of the setup class. 13,445 rebuffering cells
+(838 um\ :sup:`2`) form a tree on the ``scan_en`` port, which has 25,200
+loads over the whole core. The layout mode leaves scan enable free so that
+the shift paths get hold repair, and it also gave the port the core's 943 ps
+budget, so the tree stage repaired its paths for setup. Neither signed-off
+mode times them, because scan enable is held at 0 in ``func`` and at 1 in
+``shift``, and it only changes between shift and capture under the 10 ns
+shift clock. The layout mode now bounds the port's paths at 6 ns, 60% of
+that period. Repair then builds the port a tree for slew and fanout only.
+
+The next classes are hold on the scan paths (scan inputs and Q inverters,
+547 um\ :sup:`2`), which the scan order after the tree addresses, and the
+high-fanout enables (``core_reset`` with 4,564 loads, the line buffers'
+``return_upper`` selects, eight ``ackin_tag`` bits of about 500 loads each),
+which we left as they are. The macro buses hold only 53 um\ :sup:`2`, so
+aligning them to the macro pins was not pursued. Hold on the data input
+ports (190 um\ :sup:`2`) follows from their minimum input delay of 0 in the
+interface specification and stays.
+
+Area recovery for release 1.1
+-----------------------------
+
+Each change was laid out from synthesis to the ECO stage and read from the
+flow's reports. Figures at six layout threads unless noted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - routed cells and macros (um\ :sup:`2`)
+     - utilisation
+     - flow's setup at SS (ps)
+     - flow's hold at FF (ps)
+     - nets over the flow's slew limit
+   * - release 1.0 (fa36e09)
+     - 31,926 (flow's count)
+     - 49.8% (flow's count)
+     - -2.7
+     - +6.6
+     - 129
+   * - scan order by leaf after the tree (dbb8390, four threads)
+     - 31,673
+     - 49.4%
+     - -6.8
+     - +7.3
+     - 113
+   * - and scan enable at the shift period (5713cc4)
+     - 30,919
+     - 48.10%
+     - +14.0
+     - +10.1
+     - 354
+   * - and 110 ps slew in the routed repair (de924d1)
+     - 30,757
+     - 47.85%
+     - +13.6
+     - +7.2
+     - 97
+
+The flow's area count includes the tap cells. The scan order after the tree
+took the hold buffers at the final stage from 10,201 (841.5 um\ :sup:`2`) to
+8,746 (729.1 um\ :sup:`2`), and those ending at scan inputs from 2,659 to
+652. The hold buffers at the Q inverters (about 3,750) come from functional
+paths and did not change. The routed repair's slew bound of 100 ps had been
+chosen when the layout had no setup margin at sign-off. With scan enable out
+of setup repair the flow reads +14 ps, and 110 ps takes the layout under
+48%. A narrower window between leaves in the scan order (2 ps instead of
+8 ps) gained nothing (30,954 um\ :sup:`2`), and freeing the delay cells
+for hold repair alone took the hold area to 466.6 um\ :sup:`2` but tripled
+the slew misses and took setup to -47.5 ps, so neither was taken.
+
+A coarser grouping of the register-level gates was also measured (at least
+16 flops a gate in synthesis). It cut the register gates from 3,409 to 788,
+added 3,965 cells for the enables of the smaller registers, and saved 91 um\
+:sup:`2` at synthesis and 268 um\ :sup:`2` routed. The latest sink rose from
+434.8 to 455.5 ps and the slew misses from 129 to 178, so it was not taken.
+Its power figures came from a netlist with 102,705 annotated driver pins
+against 132,636, which we did not explain, so they are not compared here.

@@ -106,3 +106,14 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 31,926
      - release 1.0
+   * - whole run of commit de924d1 (scan order after the tree, scan enable at
+       the shift period, 110 ps routed slew)
+     - sign-off (FAIL on rebuilt only: the committed models were those of
+       release 1.0)
+     - +8.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 30,757 (flow's count)
+     - release 1.1 candidate

@@ -22,6 +22,7 @@ UTILISATION_TARGET := 47
 UTILISATION_TOLERANCE := 1      # points, on the routed layout
 IDLE_SHARE_MAX := 15
 PARTIAL_SHARE_MAX := 40
+ANNOTATION_SHORT_MAX := 0       # driver pins without activity, at each load
 
 .PHONY: own-checks scan-shift scan-shift-negative reset-xcheck reset-xcheck-negative \
   static-figures static-figures-negative power power-negative
@@ -159,6 +160,11 @@ POWER_SCOPE := $(BENCH_TOP).dut
 POWER_REPORTS := $(foreach load,$(POWER_LOADS),$(POWER_DIR)/$(load).rpt)
 window_figure = $$(awk '/^FIGURE traffic_$(1)_ns /{print $$3}' $(2))
 
+# power_report: start record, end record
+power_report = POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SDC=$(SDC_FILE) SIGNOFF_MODE=func \
+  POWER_SAIF=$(1) POWER_SAIF_TAIL=$(2) POWER_SHORT_PINS_MAX=$(ANNOTATION_SHORT_MAX) \
+  $(OPENROAD) -exit -no_init checks/power.tcl
+
 # bench_run: options, files, log
 bench_run = $(call simulate,$(BENCH_TOP),$(1),$(2)) > $(3) 2>&1 \
   || { grep -E 'BENCH FAIL' $(3) >&2; echo "power: the bench failed, see $(3)" >&2; exit 1; }; \
@@ -178,11 +184,9 @@ $(POWER_DIR)/%.rpt: $(CELL_MODELS) $(CHECK_NETLIST) $(CHECK_DEF) $(RTL_FILES) $(
 	      echo "power: the netlist run of $* has another traffic window than the RTL" >&2; exit 1; \
 	    fi; \
 	  done
-	POWER_DEF=$(CHECK_DEF) POWER_SPEF=$(CHECK_SPEF) POWER_SDC=$(SDC_FILE) SIGNOFF_MODE=func \
-	  POWER_SAIF=$(@D)/$*_start.saif POWER_SAIF_TAIL=$(@D)/$*_end.saif \
-	  $(OPENROAD) -exit -no_init checks/power.tcl > $(@D)/$*.log 2>&1 \
+	$(call power_report,$(@D)/$*_start.saif,$(@D)/$*_end.saif) > $(@D)/$*.log 2>&1 \
 	  || { tail -5 $(@D)/$*.log >&2; exit 1; }
-	@grep -E '^(activity window|macros enabled|Total|figure)' $(@D)/$*.log
+	@grep -E '^(activity window|driver pins|excluded|nets of the netlist|macros enabled|Total|figure)' $(@D)/$*.log
 	grep -E '^(activity window|macros enabled|Group|Sequential|Combinational|Clock|Macro|Total|figure)' $(@D)/$*.log > $@
 
 power: $(POWER_REPORTS)
@@ -191,7 +195,11 @@ power: $(POWER_REPORTS)
 
 # Each share limit is set just below its measured figure in turn, the
 # full-load report stands in for the idle one to show enabled macros, and a
-# copy of the 25% report with one annotated pin fewer shows a short annotation.
+# copy of the 25% report with one annotated pin fewer shows loads that differ.
+# A copy of the 25% start record without every thousandth net of the block
+# (macro models keep theirs) must then fail the annotation check short by
+# exactly the nets removed.
+SHORT_RECORD_STRIDE := 1000
 power-negative: $(POWER_REPORTS)
 	@full=$$(awk '/^figure standard_cell_mw /{print $$3}' $(POWER_DIR)/workload.rpt); \
 	  idle=$$(awk '/^figure standard_cell_mw /{print $$3}' $(POWER_DIR)/idle.rpt); \
@@ -223,6 +231,20 @@ power-negative: $(POWER_REPORTS)
 	@grep -q 'annotated driver pins differ between loads' $(POWER_DIR)/negative_annotation.log \
 	  || { echo "power: the annotation case failed without the differing counts" >&2; exit 1; }
 	@echo "annotation: failed as expected"
+	@removed=$$(awk -v stride=$(SHORT_RECORD_STRIDE) -v copy=$(POWER_DIR)/negative_short.saif \
+	    '/^\(INSTANCE/ || /^\(NET$$/ { depth++ } /^\)$$/ { depth-- } \
+	     depth == 3 && /^\([^ ]+ \(T0 / && ++nets % stride == 0 { removed++; next } \
+	     { print > copy } END { print removed + 0 }' \
+	    $(POWER_DIR)/load25_start.saif); \
+	  echo "short record: $$removed nets removed from the 25% start record"; \
+	  if $(call power_report,$(POWER_DIR)/negative_short.saif,$(POWER_DIR)/load25_end.saif) \
+	      > $(POWER_DIR)/negative_short.log 2>&1; then \
+	    echo "power: the short record passed" >&2; exit 1; \
+	  fi; \
+	  grep -E '^(figure|power annotation)' $(POWER_DIR)/negative_short.log; \
+	  grep -q "^figure annotation_short_pins $$removed " $(POWER_DIR)/negative_short.log \
+	    || { echo "power: the short record failed without $$removed pins short" >&2; exit 1; }; \
+	  echo "short record: failed as expected"
 
 clean::
 	rm -rf $(CHECK_DIR)

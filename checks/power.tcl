@@ -12,12 +12,6 @@ read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
 # DESIGN
 read_def $::env(POWER_DEF)
 read_sdc $::env(POWER_SDC)
-source $platform_dir/setRC.tcl
-if {$::env(POWER_SPEF) ne ""} {
-  read_spef $::env(POWER_SPEF)
-} else {
-  estimate_parasitics -placement
-}
 
 # ACTIVITY
 # The simulator writes one record a net, which the SAIF reader would match to
@@ -62,14 +56,21 @@ if {$window <= 0} {
 
 set block [ord::get_db_block]
 set annotated 0
+set annotated_nets {}
 set unmatched 0
+set start_only 0
 set unknown_nets 0
 dict for {name counts} $nets {
   set net [$block findNet $name]
-  if {$net eq "NULL" || ![dict exists $tail_nets $name]} {
+  if {$net eq "NULL"} {
     incr unmatched
     continue
   }
+  if {![dict exists $tail_nets $name]} {
+    incr start_only
+    continue
+  }
+  dict set annotated_nets [$net getName] 1
   lassign $counts high unknown toggles
   lassign [dict get $tail_nets $name] tail_high tail_unknown tail_toggles
   if {$unknown > $tail_unknown} {
@@ -96,8 +97,72 @@ dict for {name counts} $nets {
 }
 puts [format "activity window %.1f ns, %d driver pins set, %d simulated nets not in the layout, %d nets unknown in the window" \
   [expr {$window * 1e9}] $annotated $unmatched $unknown_nets]
-puts "figure annotated_pins $annotated"
 report_activity_annotation
+
+# DRIVER PINS OF THE NETLIST
+# The count walks the instances and ports, not the record, so that a record
+# that is short at every load still shows against it. An output on no net has
+# nothing to record and is left out.
+set cell_outputs 0
+set tie_outputs 0
+set floating_outputs {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    if {[$iterm getNet] eq "NULL"} {
+      lappend floating_outputs "[$inst getName]/[[$iterm getMTerm] getName]"
+      continue
+    }
+    incr cell_outputs
+    if {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
+      incr tie_outputs
+    }
+  }
+}
+set input_ports 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "INPUT" && [$bterm getNet] ne "NULL"} {
+    incr input_ports
+  }
+}
+set driver_pins [expr {$cell_outputs + $input_ports}]
+
+# Nets without activity
+set supply_nets {}
+set silent_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    lappend supply_nets [$net getName]
+  } elseif {![dict exists $annotated_nets [$net getName]]} {
+    lappend silent_nets [$net getName]
+  }
+}
+puts "driver pins in the netlist: $driver_pins ($cell_outputs cell outputs with $tie_outputs tie cells, $input_ports input ports)"
+puts "excluded: [llength $floating_outputs] cell outputs on no net [lrange $floating_outputs 0 9]"
+puts "excluded: [llength $supply_nets] supply nets $supply_nets"
+puts "nets of the netlist without activity: [llength $silent_nets], $start_only of them missing from the end record only [lrange $silent_nets 0 9]"
+
+set short_max $::env(POWER_SHORT_PINS_MAX)
+set short [expr {$driver_pins - $annotated}]
+puts "figure netlist_driver_pins $driver_pins"
+puts "figure annotated_pins $annotated"
+puts "figure annotation_short_pins $short max $short_max"
+if {$short > $short_max} {
+  puts "power annotation: FAIL, $annotated of $driver_pins driver pins annotated, $short short, over $short_max"
+  exit 1
+}
+
+# PARASITICS
+# Read after the annotation check, so that a short record fails before the
+# long SPEF read.
+source $platform_dir/setRC.tcl
+if {$::env(POWER_SPEF) ne ""} {
+  read_spef $::env(POWER_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # MACRO ENABLES
 # An enable that is unknown for part of the window counts as enabled.

@@ -164,7 +164,16 @@ nets that are unknown somewhere in the full-load window from about 54,000 to
 8,300, mostly behind the SRAM models, whose outputs are unknown between reads.
 The activity is set on the driver of each net, since the activity reader would
 match a list of nets to the ports alone. Power is reported with OpenSTA at the
-typical corner.
+typical corner. Each load's annotation is then compared with the netlist's
+own count of driver pins, taken in the same session from its instances and
+ports: every cell output on a net and every input port. Supply nets and cell
+outputs on no net are left out, and the log names and counts them. Every
+driver pin of the release layout is named in the record, so a single pin
+short fails the load. On the routed layout of release 1.1 (``make power
+power-negative`` with its final netlist, layout and parasitics) every load
+annotated all 114,220 driver pins, with one full-adder output (``CON``) on no
+net and the two supply nets left out. A copy of the 25% start record without
+every thousandth net of the block failed, 114 pins short.
 
 .. list-table::
    :header-rows: 1

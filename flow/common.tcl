@@ -40,7 +40,7 @@ proc read_netlist {} {
   source $::platform_dir/setRC.tcl
 }
 
-# Repairs stay on RVT and LVT, so the SLVT share is set by synthesis alone.
+# Repairs stay on RVT and LVT, so SLVT comes only from synthesis and the clock cells.
 proc bar_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* *_ASAP7_75t_SL}
 }

@@ -20,8 +20,8 @@ foreach macro [macro_instances] {
 }
 
 # CLOCK GATES
-# Synthesis leaves every gate at the smallest size. The unit gates drive the trunk's far branches
-# and the register gates a leaf each, so both are enlarged to keep the insertion delay down.
+# Synthesis leaves every gate at the smallest RVT size. Each is swapped for an SLVT gate, and the
+# unit gates, which drive the first level of their trees, for a larger one.
 set database [ord::get_db]
 set unit_gates [lmap unit $trunk_units {string cat $unit .u_clock_gate.u_icg}]
 foreach inst [$block getInsts] {
@@ -56,6 +56,10 @@ foreach gate $unit_gates {
 detailed_placement
 
 # TREE
+# The clock cells are SLVT, which the flow otherwise bars, so they are freed for the tree and the
+# macro leaves only.
+unset_dont_use $clock_buffers
+
 # Larger leaf clusters and shorter steps than the stock tree take one level out of each unit's
 # tree and shorten the slow wires of the trunk.
 clock_tree_synthesis -buf_list $clock_buffers \
@@ -150,6 +154,8 @@ foreach {macro gated_net} $sram_clocks {
   puts [format "%s on %s, %.1f um away, branch arrival %.1f ps" [$macro getName] [$best getName] \
     [expr {double($best_distance) / $dbu}] $target]
 }
+
+bar_cells
 
 # TRUNK RULE
 # Every net from the clock pin to a unit gate is routed at twice the spacing. The width stays at

@@ -64,7 +64,7 @@ set reset_sync_flops 9                         ;# three synchronisers of three f
 set sync_first_pattern {*.meta*}              ;# first stage of every crf_sync
 
 # CLOCK TREE
-set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_wire_layer M5         ;# the tree's estimate; the platform's clock wire is 2.7 times as resistive
 set clock_max_skew 50           ;# ps, keeps 30 of the 80 for routing
 set clock_max_slew 65           ;# ps at SS, for 60 at the typical corner
@@ -72,9 +72,9 @@ set clock_cluster_size 24       ;# register gates and flops under one leaf buffe
 set clock_cluster_diameter 60   ;# um
 set clock_buffer_distance 80    ;# um between tree cells, against about 130 in the stock tree
 set trunk_units {u_ingress u_crc32c u_order u_records u_ackpath u_pbuf u_fbuf}
-set unit_gate_cell ICGx8DC_ASAP7_75t_L   ;# drives the first level of its unit's tree directly
-set register_gate_cell ICGx2_ASAP7_75t_R
-set sram_clock_buffer BUFx12f_ASAP7_75t_L ;# a BUFx4f on a macro clock pin took 56 ps and made it the latest sink
+set unit_gate_cell ICGx8DC_ASAP7_75t_SL  ;# drives the first level of its unit's tree directly
+set register_gate_cell ICGx2_ASAP7_75t_SL
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL ;# a BUFx4f on a macro clock pin took 56 ps and made it the latest sink
 set sram_tap_window 10          ;# ps around the arrival of the register branches
 set hold_margin 5               ;# ps at FF, the repair after the tree
 set eco_hold_margin 10          ;# ps at FF, the routed repair's aim: sign-off read a macro write path 0.9 ps under the flow

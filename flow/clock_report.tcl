@@ -4,7 +4,6 @@ source [file dirname [info script]]/corners.tcl
 set stage $::env(CLOCK_REPORT_STAGE)
 set ::clock_tree_built 1
 read_stage $layout_dir/$stage.odb
-set_wire_rc -clock -layer $clock_wire_layer
 
 # PARASITICS
 if {[file exists $layout_dir/$stage.spef]} {

@@ -6,9 +6,6 @@ bar_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 set block [ord::get_db_block]
 
-# CLOCK WIRES
-set_wire_rc -clock -layer $clock_wire_layer
-
 # SRAM CLOCK PINS
 # The tree builder puts the macros on a tree of their own, well ahead of the flops. Their clock
 # pins are taken off before the tree is built and joined to the register tree afterwards.

@@ -3,7 +3,6 @@ source [file dirname [info script]]/corners.tcl
 
 set ::clock_tree_built 1
 read_stage $layout_dir/4_cts.odb
-set_wire_rc -clock -layer $clock_wire_layer
 bar_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 

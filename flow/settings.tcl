@@ -65,7 +65,6 @@ set sync_first_pattern {*.meta*}              ;# first stage of every crf_sync
 
 # CLOCK TREE
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_wire_layer M5         ;# the tree's estimate; the platform's clock wire is 2.7 times as resistive
 set clock_max_skew 50           ;# ps, keeps 30 of the 80 for routing
 set clock_max_slew 65           ;# ps at SS, for 60 at the typical corner
 set clock_cluster_size 24       ;# register gates and flops under one leaf buffer

@@ -101,6 +101,30 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
   write_spef $layout_dir/6_final.spef
   read_spef $layout_dir/6_final.spef
+
+  # SECOND ROUND
+  # Nets that the first round routes anew can come out slower than their estimate. A miss that
+  # extraction shows gets one more round on the extracted wires.
+  set first_round [remaining_faults]
+  puts "after the first round: $first_round"
+  if {[dict get $first_round setup] < 0 || [dict get $first_round hold] < 0
+      || [dict get $first_round shift_hold] < 0} {
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    detailed_placement
+    global_route -end_incremental
+    detailed_route -output_drc $layout_dir/6_final_drc.rpt -bottom_routing_layer $signal_layer_bottom \
+      -top_routing_layer $signal_layer_top -verbose 1
+    filler_placement $filler_cells
+    global_connect
+    check_placement -verbose
+    save_stage 6_final
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $layout_dir/6_final.spef
+    read_spef $layout_dir/6_final.spef
+  }
 }
 write_verilog $layout_dir/6_final.v
 

@@ -39,9 +39,10 @@ foreach macro {fakeram7_64x256 fakeram_256x64} {
 
 # TEST INPUTS
 if {$mode eq "shift"} {
-    # Shift holds scan enable and test mode high, so every flop takes its scan input and the
-    # reset synchronisers are bypassed.
-    set_case_analysis 1 [get_ports {scan_en scan_mode}]
+    # Shift holds test mode high, so the reset synchronisers are bypassed. Scan enable stays free
+    # because its change between shift and capture reaches every scan flop and clock gate, and
+    # this is the only signed-off mode that can time it.
+    set_case_analysis 1 [get_ports scan_mode]
 } elseif {$mode eq "func"} {
     # Functional use holds both test inputs low.
     set_case_analysis 0 [get_ports {scan_en scan_mode}]
@@ -108,9 +109,9 @@ set_port_budget $core_scan_ports $core_clock [expr {0.4 * $core_period}] [expr {
 set_port_budget $apb_scan_ports $apb_clock [expr {0.4 * $apb_period}] [expr {0.4 * $apb_period}]
 
 # SCAN ENABLE IN LAYOUT
-# Scan enable is held at 0 in func and at 1 in shift, so no signed-off path starts at it. It
-# changes only between shift and capture, under the 10 ns shift clock, so the layout mode gives its
-# paths that period. Repair then builds it a tree for fanout and slew instead of one for a 943 ps
+# Scan enable changes only between shift and capture, under the 10 ns shift clock, and the shift
+# mode times those paths against the scan port budget, which leaves 6 ns. The layout mode sets the
+# same 6 ns as a bound, so repair builds a tree for fanout and slew instead of one for a 943 ps
 # setup that no mode asks for.
 if {$mode eq "layout"} {
     set_max_delay [expr {0.6 * $apb_period}] -from [get_ports scan_en]

@@ -206,7 +206,9 @@ Scan
 Sixteen scan chains are stitched after placement and ordered again after the
 clock tree, fifteen on ``clk`` and one on ``apb_clk``. ``scan_en`` and ``scan_mode`` must be 0 in functional use. In
 ``scan_mode`` the reset synchronisers are bypassed, so the tester drives
-``rst_n`` and ``apb_rst_n`` directly.
+``rst_n`` and ``apb_rst_n`` directly. The ``shift`` constraints leave
+``scan_en`` free, so its change between shift and capture is timed like any
+other scan port, and the top must time it the same way.
 
 Views
 -----

@@ -387,16 +387,19 @@ again, ``crf_regs`` refuses a ``CTRL`` write that sets ``enable`` or
 epoch flop in ``crf_reset_ctrl``, which a core reset alone still advances.
 
 In ``scan_mode`` each synchroniser's output is replaced by its raw reset pin,
-so the tester controls the resets. Two timing modes are signed off: ``func``
-with ``scan_en`` and ``scan_mode`` at 0, and ``shift`` with both at 1 and both
-clocks at 10 ns.
+so the tester controls the resets. Two timing modes are signed off:
+
+- ``func``, with ``scan_en`` and ``scan_mode`` at 0.
+- ``shift``, with ``scan_mode`` at 1, ``scan_en`` free and both clocks at
+  10 ns. Shift and capture are both timed, and so is the change of
+  ``scan_en`` between them at every scan flop and every clock gate's test
+  enable. ``scan_en`` takes the scan ports' input budget of 40% of the period,
+  which leaves it 6 ns inside the block.
 
 The layout flow uses a third set of constraints, in which ``scan_en`` is free
-so that the shift paths get hold repair. Because no signed-off mode starts a
-path at ``scan_en``, which changes only between shift and capture under the
-10 ns shift clock, its own paths are bounded there at 6 ns, not at the
-functional period. At 943 ps they had drawn a timing tree of 13,445 buffers
-on the port.
+so that the shift paths get hold repair. Its paths there are bounded at the
+6 ns that ``shift`` leaves them, not at the functional period. At 943 ps they
+had drawn a timing tree of 13,445 buffers on the port.
 
 Scan and clock gating
 ---------------------

@@ -12,7 +12,8 @@ define_scene fast -liberty [concat [lmap library [get_libs *_FF_*] {get_name $li
 
 # PATH GROUPS
 # The layout constraints leave scan enable free, so its paths into the APB flops are timed against
-# the crossing bound from the core's mean arrival. No sign-off mode has them, so they stand apart.
+# the crossing bound from the core's mean arrival. Sign-off times them only at the shift period, so
+# they stand apart.
 proc define_path_groups {} {
   set macro_cells [get_cells [lmap macro [macro_instances] {$macro getName}]]
   set port_inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] {get_full_name $port}] scan_en]

@@ -39,8 +39,8 @@ proc unbuffered_ports {} {
 }
 
 # REMAINING FAULTS
-# Setup is judged without the scan enable paths of the layout constraints, which no sign-off
-# mode has.
+# Setup is judged without the scan enable paths of the layout constraints, which sign-off times
+# only at the shift period.
 proc remaining_faults {} {
   define_path_groups
   return [dict create \

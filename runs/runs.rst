@@ -136,3 +136,14 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 30,610 (sign-off's cells and macros)
      - release 1.1
+   * - ``shift`` with ``scan_en`` free, timing checks on the release 1.1
+       layout
+     - sign-off ``slack``, ``electrical``, ``corners``, ``parasitics``
+       (audit checks unfinished)
+     - +11.3
+     - 0
+     - +10.1
+     - n/a
+     - not run
+     - 30,610 (the release 1.1 layout)
+     - scan enable timed in the shift mode

@@ -134,8 +134,8 @@ Area that serves no function was looked for. The taps are placed with a tap
 distance of 25 um. With 50 um the floorplan check found 23,113 cells farther
 than the kit's 30 um latch-up reach from a tap in their own row, so the
 setting stays. Synthesis leaves one tie cell. The
-register-level gates drive three to six flops each, with no buffer behind
-them.
+register-level gates drive three to six flops each, and the tree builder adds
+a buffer below a gate only where its flops lie far apart.
 
 Front-end pipeline
 ------------------
@@ -417,7 +417,7 @@ flop that feeds it. That took the routed layout from 10,201 hold buffers
 
 Each unit has one instantiated unit-level clock gate. Its enable is the OR of
 the unit's registered busy signal, the input valid that wakes it, a registered
-copy of its reset, and the register-bus strobe or tick that writes it, so
+copy of its reset, and the register-bus request, read or write, or the tick, so
 neither a first beat, a reset nor a configuration write is lost. Synthesis
 infers register-level gates below the unit gates from valid-qualified register
 enables. The gates' test enables take ``scan_en``. At least 85% of flops are
@@ -474,121 +474,92 @@ Clock tree and power grid
 The clock enters within 10 um of the northwest corner. Skew is at most 80 ps
 over all ``clk`` sinks, SRAM clock pins included, at every corner. Port
 registers stay within 30 ps of the mean arrival, and port delays count from
-that mean, because the neighbours are balanced to the same insertion. The cap
-is 350 ps from ``clk`` to the latest sink at SS, with the 5% late derate.
+that mean, as sign-off counts them. The integration notes give the mean and
+the latest arrival at each corner, so that a neighbour can be balanced to
+them. The cap is 350 ps from ``clk`` to the latest sink at SS, with the 5%
+late derate. In the figures below a sink's arrival is the middle of its early
+and late arrival, and skew is the spread of these middles. The latest sink is
+its late arrival, which lies about 15 ps above the middle at SS.
+
+Every cell of the clock network is SLVT: the tree buffers, the unit gates,
+the register-level gates and the macros' leaf buffers. Flops stay on RVT. At
+SS and 20 ps of input slew an SLVT BUFx16f takes 32.4 ps at 46 fF against
+38.4 ps for the LVT buffer it replaces, 16% less, and an SLVT ICGx2 takes
+25.9 ps at 5.8 fF against 40.9 ps for the RVT gate it replaces, 37% less.
 
 The tree has three parts. The trunk runs from the pin to the seven unit-level
 gates, each placed at the centre of what it clocks. Below each unit gate a
-tree of two or three buffer levels reaches the register-level gates and the
-unit's macros, and each register-level gate drives its three to six flops
-through one buffer that the tree builder adds below it. Each macro's clock pin gets a BUFx12f of its own, fed from the net
-of its unit's tree whose arrival is that of the register-level gates, so the
-macros are clocked with the flops.
+tree of three or four buffer levels reaches the register-level gates and the
+unit's macros. A register-level gate drives its flops either directly or
+through one buffer that the tree builder adds below it. Each macro's clock
+pin gets a BUFx12f of its own, fed from the net of its unit's tree whose
+arrival is that of the register-level gates, so the macros are clocked with
+the flops. The three small gates on ``clk`` (register bus, record tick,
+acknowledgment intake) and the 30 ungated flops are sinks of the same tree. The
+nets from the pin to the unit gates are routed at twice the spacing and
+minimum width.
 
-The stage budget at SS, from the routed layout of the run that closed the
-tree (latest sink, in the placement block):
+The stage budget at SS, from the routed layout of release 1.2 (latest sink,
+in ingress):
 
 .. list-table::
    :header-rows: 1
 
    * - part
      - stages
-     - delay (ps)
-   * - pin to the unit gate (220 um apart)
+     - arrival, late (ps)
+   * - pin to the unit gate, with a detour for balance
      - 6 buffers
-     - 199
+     - 177
    * - unit gate (ICGx8DC)
      - 1
-     - 28
+     - 201
    * - unit tree
-     - 3 buffers
-     - 136
-   * - register-level gate and its buffer to the flops
-     - 2
-     - 48
-   * - total
-     - 12
-     - 411
+     - 4 buffers
+     - 325
+   * - register-level gate to the flops
+     - 1
+     - 354
 
-The tree builder balances the branches, so every unit gate is reached at about
-the time of the farthest one, the forwarding block's in the southeast, and the
-trunk to the placement block above wanders to match it. Each level costs 30 to
-50 ps at SS, where the wires of 40 to 130 um between levels carry much of it.
+The tree builder balances the sinks, so the units near the pin, ingress among
+them, are reached through a trunk that wanders east and back. The middles of
+all sinks lie within 36 ps, the mean is 313 ps, and the latest sink arrives
+at 354.3 ps late, 4.3 ps over the cap.
 
 Budget for the cap
 ~~~~~~~~~~~~~~~~~~
 
-To reach about 320 ps at the tree stage, which leaves some 30 ps for routing,
-the parts at SS with the 5% late derate would be:
+The large units' gates are reached at 176 to 181 ps late, and their trees
+take 138 to 152 ps on average below the gate. The latest sinks of records,
+the placement buffer and ingress arrive within 2 ps of each other (352.6,
+354.1 and 354.3 ps), so shortening one unit's tree alone does not bring the
+latest sink down. A trunk drawn on five-fold M6 and M7, with delay cells to balance the near
+units, reached those gates at 150 to 170 ps and brought the latest sink to
+334 ps on the flow's extraction. Sign-off's extraction prices a five-fold
+wire at the minimum width's resistance, about 12.7 ohm/um on M7 instead of
+2.5, and read the same layout at 378 ps with 83 ps of skew and a hold miss of
+16 ps at FF. A trunk at minimum width needs a driver every 50 to 75 um, which
+is what the builder's trunk already has. So the cap is not met by this
+structure, and it stays listed with its figure.
 
-.. list-table::
-   :header-rows: 1
-
-   * - part
-     - stages
-     - delay (ps)
-   * - pin to the farthest unit gate, about 410 um
-     - 2 or 3 steps of up to 200 um
-     - 120
-   * - unit gate (ICGx8DC)
-     - 1
-     - 30
-   * - unit tree
-     - 3 buffers
-     - 105
-   * - register-level gate to the flops
-     - 1
-     - 45
-   * - derate and slew
-     -
-     - 20
-   * - total
-     - 7 or 8
-     - 320
-
-The trunk figure follows from the layer RC. At the minimum width M7 has
-12.5 ohm/um and 0.147 fF/um, so a 120 um step with a large buffer costs about
-60 ps, as the routed trunk shows. At five times the width the resistance is
-2.5 ohm/um, and a 200 um step has 500 ohm and some 50 fF. A BUFx16f drives
-that with the next driver's pin in about 45 ps, and the wire adds about 12 ps,
-so a step costs some 57 ps. The buffer delays at SS are those of the
-Liberty tables (BUFx16f 30.0 ps at 23 fF, 38.4 ps at 46 fF and 54.4 ps at
-92 fF).
-
-The unit trees do not fit this budget. Measured behind a drawn trunk, the
-large units take 198 to 239 ps mean from their gate's clock pin to their
-sinks, and the small units 104 to 146 ps. A trunk of 120 ps therefore puts
-the large units near 350 ps mean, and the small units would need 100 ps of
-delay added above their gates to meet them. Meeting the cap needs the large
-units' trees near 150 ps first.
-
-Three structures were built as designed and balanced, and none met the cap
-(clock tree record). Regional copies of the unit gates gained 17 ps at the
-tree stage and lost it routed, because the builder pads the shorter trees
-back to the slowest. Register gates sized to drive their flops without a
-buffer, with the tree built from the deepest gate up, took 20 to 31 ps out
-of the large units' trees, but the builder's trunk grew by about 25 ps, and
-the latest routed sink came to 428.8 ps. A trunk drawn by script on
-five-fold M6 and M7, with delay cells ahead of the units whose trees are
-short, reached the farthest unit gate in 165 ps and brought the latest
-routed sink to 415.8 ps, while the large units' trees still took 190 to
-230 ps. The cap therefore needs both the drawn trunk and unit trees near
-150 ps, which none of the three reached, so it stays listed as missed. None
-of the three is in the flow, and release 1.1 keeps the builder's
-tree.
+Four structures were built to meet the cap and balanced, and none met it at
+sign-off (clock tree record): regional unit gates (498.9 ps routed), register
+gates sized to drive their flops (428.8 ps), a trunk drawn on five-fold wire
+(415.8 ps in LVT, and 334 ps in SLVT on the flow's extraction only) and SLVT
+clock cells, which the release keeps (354.3 ps).
 
 Port paths to the unit gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A unit gate's enable is timed to the gate's own clock pin, which the trunk
-reaches about 210 ps before the mean arrival at the flops, while port delays
-count from that mean. The path from ``axi_bvalid`` to the placement buffer's
-unit gate therefore has 943 ps less the 515 ps input budget, the 210 ps
-between gate and mean, the gate's setup of 90 ps and the 28 ps uncertainty,
-which leaves about 100 ps for the port buffer and the OR of the wake terms.
-It met by 5.7 ps at sign-off in release 1.0. A faster trunk with unchanged
-unit trees leaves this gap as it is, and shorter unit trees widen the
-margin, because the gate then arrives closer to the mean.
+A unit gate's enable is timed to the gate's own clock pin, while port delays
+count from the mean arrival at the flops. In release 1.2 the large units'
+gates are reached at 176 to 181 ps and the mean lies at 313 ps, so a gate is
+clocked about 130 ps before the mean, against 210 ps in release 1.1. The path
+from ``axi_bvalid`` to the placement buffer's unit gate therefore has 943 ps
+less the 515 ps input budget, the 130 ps between gate and mean, the gate's
+setup and the 28 ps uncertainty. The register-level gates are reached some 30
+ps before their flops, and their enables from the ports are among the worst
+setup paths.
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps at a pitch that leaves
 signal tracks, and an M8 and M9 mesh. Bumps sit on a 50 um grid over the
@@ -605,6 +576,9 @@ tree aims hold at 5 ps at FF and the routed repair at 10 ps, because
 sign-off's extraction read a macro write-data path 0.9 ps under the flow's
 estimate and left it at +6.3 ps with one aim of 5 ps for both.
 
-Power is judged at the typical corner. Flops and clock cells stay off SLVT,
-since an SLVT flop leaks far more than an RVT one, and SLVT is held to at most
-25% of cells.
+Power is judged at the typical corner. Flops stay off SLVT, since an SLVT
+flop leaks a hundred times what an RVT one does and there are 21,700 of them.
+The clock cells are SLVT. In the typical Liberty an SLVT ICGx2 leaks 18 nW
+and an SLVT BUFx16f 51 nW, against 0.2 and 0.5 nW in RVT, so some 3,400
+register-level gates and 1,100 tree cells add about 0.1 mW against 47 mW of
+standard-cell power at full load. SLVT is held to at most 25% of cells.

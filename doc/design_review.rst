@@ -638,3 +638,260 @@ and 47% routed utilisation. The rows name the run that answers each finding.
      - minor
      - The README and the run records name the commits of each release.
      - README
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read against its one open target, the insertion cap, and
+against the checks that stood behind it. The rows name the run that answers
+each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - Every clock stage was LVT or RVT by a plan rule (R16) that the
+       library's leakage does not support for clock cells.
+     - serious
+     - R16 derived again from the typical Liberty: an SLVT ICGx2 leaks
+       18 nW and an SLVT BUFx16f 51 nW, so the 3,409 gates and 757 tree
+       buffers add about 0.08 mW against 47 mW. Every clock cell is now SLVT, the flops stay
+       RVT. The latest sink came from 474.5 to 390.0 ps at the tree stage
+       and from 436.0 to 354.3 ps routed, with setup and hold as before.
+     - clock tree record, release 1.2; SLVT share, power shares and FF hold
+       in the release 1.2 record
+   * - H2
+     - The drawn trunk was not in the flow and its nets were signal nets.
+     - serious
+     - Drawn again with its nets as clock nets, on five-fold M6 and M7, with
+       delay cells to balance the roots. The estimate reads the width (a
+       150 um spine step 114 ps at minimum width, 56 ps five-fold, 52 ps
+       routed), and the flow's clock wire setting changed no estimate and
+       was dropped. The flow's extraction gave a latest sink of 334.3 ps,
+       but sign-off's extraction prices the five-fold wire at the minimum
+       width's resistance (1,584 ohm on a 125 um M7 segment), reads the same
+       layout at 378.3 ps with 82.6 ps of skew, and found hold at FF 16.0 ps
+       short on 76 macro inputs. Not taken.
+     - clock tree record, release 1.2 (runs T1 to T4); sign-off slack run on
+       the drawn trunk
+   * - H3
+     - The large units' trees took 190 to 240 ps below their gates.
+     - serious
+     - With SLVT cells they take 138 to 152 ps on average below the gate.
+       The latest sinks of records, the placement buffer and ingress lie
+       within 2 ps of each other, so no single unit's tree sets the cap.
+       Regional copies of the unit gates were not built in this release.
+     - clock tree record, release 1.2, time below each gate
+   * - H4
+     - The tree is built with no non-default rule.
+     - minor
+     - Measured at SLVT: five-fold width and double spacing on the 183
+       upper tree nets lost 35 ps routed (389.3 ps), double spacing at
+       minimum width changed nothing (354.0 ps). The tree keeps no rule
+       below the trunk.
+     - clock tree record, release 1.2 (runs S2 and S3)
+   * - H5
+     - Scan enable was timed in no signed-off mode, so its 6 ns bound
+       rested on reasoning.
+     - serious
+     - ``shift`` leaves ``scan_en`` free, with ``scan_mode`` at 1, so its
+       paths are timed at the shift clock with the scan ports' budget. On
+       the release 1.1 layout 25,200 more endpoints are timed in shift, the
+       worst from ``scan_en`` at +3,412 ps setup (SS) and +45.6 ps hold
+       (FF).
+     - scan enable in the shift mode record; release 1.2 record
+   * - H6
+     - The power check compared the loads' annotated pins with each other
+       only, so an annotation short at every load would pass.
+     - serious
+     - Each load's annotation is compared with the routed netlist's own
+       count of driver pins, and a single pin short fails. A start record
+       short by 114 nets failed by 114 pins.
+     - own checks record, power; release 1.2 record
+
+Review of the drawn-trunk clock plan
+------------------------------------
+
+A reader with only the statement of work and the plan worked cases through
+the clock plan with the drawn trunk, before its sign-off extraction was seen.
+That plan did not go into the release, and the rows say how each case was
+answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - Roots padded by delay cells and roots reached over long wire scale
+       apart from SS to FF, so hold between them moves at FF.
+     - serious
+     - Seen at sign-off: hold at FF on macro data inputs 16.0 ps short on
+       the drawn trunk. The chains were also counted in SLVT in a later
+       trial. The release has no delay cells.
+     - clock tree record, release 1.2
+   * - K2
+     - The cap had 16 ps of margin on estimates, with no routed check.
+     - serious
+     - The own clock report judges the cap on the routed layout and fails
+       above 350 ps. The drawn trunk read 378.3 ps on sign-off's
+       extraction.
+     - clock report in the release 1.2 record
+   * - K3
+     - Skew measured with derates could pass 80 ps.
+     - serious
+     - The plan now says what the figures are: middles of early and late
+       arrivals for skew and mean, the late arrival for the latest sink.
+       The drawn trunk read 82.6 ps on sign-off's extraction. Release 1.2
+       reads 35.4 ps.
+     - plan, clock tree and power grid; clock report
+   * - K4
+     - An integrator needs the figures to balance to at each corner.
+     - serious
+     - The integration notes give the mean and latest arrival at SS and FF,
+       and the timing models carry the block's clock latency.
+     - integration notes, clock
+   * - K5
+     - Port registers might lie more than 30 ps from the mean.
+     - minor
+     - Measured at 19.1 ps (SS) and 11.7 ps (FF) by the clock report, and
+       judged by sign-off's ``clocks``.
+     - release 1.2 record
+   * - K6
+     - The plan's reason for the port path to a unit gate was backwards,
+       and internal wake paths were not budgeted.
+     - minor
+     - Corrected. A gate reached earlier shortens its enable path. Every
+       enable path is timed at sign-off and meets setup.
+     - plan, port paths to the unit gates; ``slack``
+   * - K7
+     - Balance figures, tolerance and the fate of the delay cells after
+       routing were not stated.
+     - minor
+     - Moot for the release, which has no delay cells. The trial's chains
+       were held as drawn and converged in six rounds.
+     - clock tree record, release 1.2
+   * - K8
+     - The text mixed SLVT claims with RVT delay cells and disagreed with
+       the Size section.
+     - minor
+     - The plan's text now matches the release's netlist.
+     - plan
+   * - K9
+     - Scan chains are stitched by SS arrival, but shift hold is at FF.
+     - minor
+     - The routed repair times the shift mode at FF and repairs its hold,
+       and sign-off times it. The order is made after the final tree.
+     - ``slack`` hold/shift/FF in the release 1.2 record
+   * - K10
+     - The 25% load share with the records gate open most of the time was
+       not estimated.
+     - minor
+     - Measured by the own power check on the release layout.
+     - own power check in the release 1.2 record
+   * - K11
+     - The plan says nothing of ``apb_clk``.
+     - minor
+     - The integration notes give its arrivals. Its tree drives the APB
+       slave's flops only.
+     - integration notes, clock
+   * - K12
+     - A register read of an idle unit might return stale data if reads did
+       not open its gate.
+     - minor
+     - Holds: the units with registers (records, order, acknowledgment
+       path) take the register-bus request, read or write, into their gate
+       enable. The plan's wording now says so.
+     - plan, scan and clock gating
+
+Review of the release 1.2 clock plan
+------------------------------------
+
+A reader with only the statement of work and the plan worked cases through
+the clock section as released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Port delays count from this block's mean (313 ps), while the
+       neighbours may be built to 350 ps.
+     - serious
+     - Sign-off counts port budgets from the mean arrival at the registers,
+       and the constraints follow it. The integration notes give the mean
+       and latest arrival at each corner, which a neighbour must match.
+     - integration notes, clock
+   * - L2
+     - An integrator lacks the port registers' window at each corner.
+     - serious
+     - The integration notes give the first, mean and latest arrival and
+       the port registers' distance from the mean at SS and FF.
+     - integration notes, clock
+   * - L3
+     - The plan mixed derated and nominal figures.
+     - serious
+     - The plan states the basis: middles for first, mean and skew, the
+       late arrival for the latest sink and the stage budget.
+     - plan, clock tree and power grid
+   * - L4
+     - The cap might be met by balancing sinks rather than gates, or by
+       cutting ingress to three levels.
+     - serious
+     - The builder balances sinks already: the latest sinks of records,
+       the placement buffer and ingress lie at 352.6, 354.1 and 354.3 ps,
+       so one unit's tree does not set the cap. Not built in this release,
+       and the cap stays listed at 354.3 ps.
+     - clock tree record, release 1.2, time below each gate
+   * - L5
+     - FF skew and hold of the released tree were not shown.
+     - serious
+     - Given from the clock report and sign-off's ``slack`` at FF.
+     - release 1.2 record
+   * - L6
+     - The sinks on ``clk`` outside the unit gates were not described.
+     - minor
+     - They are sinks of the builder's tree, with no delay cells. The plan
+       says so.
+     - plan
+   * - L7
+     - Scan chains are ordered by SS arrival.
+     - minor
+     - As K9.
+     - release 1.2 record
+   * - L8
+     - The Size section said no buffer stands behind a register-level gate.
+     - minor
+     - Corrected: the builder adds one where the gate's flops lie far apart.
+     - plan, size
+   * - L9
+     - The SLVT speed-up compared unlike flavours.
+     - minor
+     - Each cell is now compared with the flavour it replaced: 16% for the
+       buffer, 37% for the gate.
+     - plan
+   * - L10
+     - Power shares after the change were not shown.
+     - minor
+     - Measured by the own power check.
+     - own power check in the release 1.2 record
+   * - L11
+     - Register reads of an idle unit, as K12.
+     - minor
+     - As K12.
+     - plan, scan and clock gating

@@ -10,10 +10,10 @@ Clocks
 
 - ``clk`` is 943 ps. Its pin is within 10 um of the northwest corner, where
   the NIC's clock spine ends beside the MAC. Every port budget counts from
-  the mean clock arrival at the block's registers, so the stream and host
-  neighbours and the MAC must be balanced to that mean. The block misses its
-  350 ps insertion cap at SS; the figures below are what the top must
-  balance to.
+  the mean clock arrival at the block's registers, as sign-off counts it, so
+  the stream and host neighbours and the MAC must be balanced to that mean,
+  not to the 350 ps cap. The block misses the cap by 4.3 ps at SS, and the
+  figures below are what the top must balance to.
 
 .. list-table:: ``clk`` arrival at the block's 21,723 sinks, routed layout
    :header-rows: 1
@@ -23,24 +23,31 @@ Clocks
      - mean (ps)
      - latest (ps)
      - skew (ps)
+     - port registers from the mean (ps)
    * - SS
-     - 353.3
-     - 373.5
-     - 436.0
-     - 48.6
+     - 293.4
+     - 312.7
+     - 354.3
+     - 35.4
+     - 19.1
    * - FF
-     - 209.2
-     - 223.3
-     - 259.8
-     - 31.1
+     - 187.5
+     - 200.2
+     - 227.9
+     - 24.4
+     - 11.7
 
-The latest figure includes the 5% late derate; earliest and mean are the
-middle of the early and late arrivals. They come from our clock report
-(``make clock-report``) on the routed layout of release 1.1 with the flow's
-parasitics, in the whole run of commit 04df879.
+The latest figure includes the 5% late derate. Earliest, mean and skew are
+the middle of the early and late arrivals, and the last column is the
+largest distance of a port register's middle from the mean. They come from
+our clock report (``make clock-report``) on the routed layout of release 1.2
+with the flow's parasitics. The hand-off constraints carry the registers'
+mean arrival from the hand-off parasitics (section Views).
 
 - ``apb_clk`` is 10 ns and asynchronous to ``clk``. The block synchronises
-  every crossing itself.
+  every crossing itself. Its 87 sinks, the APB slave's flops, arrive at 66.8
+  to 107.6 ps (mean 93.2 ps) at SS and 38.3 to 63.9 ps (mean 55.5 ps) at FF,
+  on the same basis.
 - In scan shift both clocks run at 10 ns.
 
 Resets
@@ -264,9 +271,9 @@ is written.
 The standalone constraints need no helper script. Port delays count from the
 edge at the clock port. Each file gives the registers' mean arrival at its
 corner and the early and late arrival of the register nearest that mean, and
-the delays include them. In the views of release 1.1 (whole run of commit
-04df879) these are 374.1 ps (341.8 early, 406.4 late) on ``clk`` and 142.5 ps
-on ``apb_clk`` at SS, and 224.6 ps on ``clk`` at FF.
+the delays include them. In the views of release 1.2 these are 316.3 ps
+(290.9 early, 341.8 late) on ``clk`` and 91.8 ps on ``apb_clk`` at SS, and
+203.2 ps on ``clk`` and 54.9 ps on ``apb_clk`` at FF.
 
 The model does not carry the bound on ``rst_n`` and ``apb_rst_n``, which is
 one core period from the pin with the clock latency ignored. It turns that

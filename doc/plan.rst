@@ -579,6 +579,6 @@ estimate and left it at +6.3 ps with one aim of 5 ps for both.
 Power is judged at the typical corner. Flops stay off SLVT, since an SLVT
 flop leaks a hundred times what an RVT one does and there are 21,700 of them.
 The clock cells are SLVT. In the typical Liberty an SLVT ICGx2 leaks 18 nW
-and an SLVT BUFx16f 51 nW, against 0.2 and 0.5 nW in RVT, so some 3,400
-register-level gates and 1,100 tree cells add about 0.1 mW against 47 mW of
+and an SLVT BUFx16f 51 nW, against 0.2 and 0.5 nW in RVT, so the 3,409 gates
+and 757 tree buffers of release 1.2 add about 0.08 mW against 47 mW of
 standard-cell power at full load. SLVT is held to at most 25% of cells.

@@ -551,3 +551,207 @@ nets from the pin to the unit gates are marked as signal nets in the DEF and
 the script, which draws only clock nets, finds none. The trial's figures
 were read with that marking; whether it changed how the router or the timing
 treated those nets was not checked, and it was not corrected on the branch.
+
+
+Release 1.2: SLVT clock cells and a balanced drawn trunk
+--------------------------------------------------------
+
+The fourth attempt at the cap used the levers the first three left alone:
+SLVT clock cells, a trunk drawn by script whose nets are clock nets, and the
+trees below the unit gates built with the register-level gates' nets first.
+Every run below was made with six layout threads from the netlist of release
+1.1 and read with the flow's clock report at SS, at the tree stage on
+placement estimates and after routing on the flow's extraction. Setup and
+hold are the flow's routed report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - latest, tree stage (ps)
+     - first, mean, latest, routed (ps)
+     - skew routed (ps)
+     - setup SS, hold FF routed (ps)
+   * - 1.1
+     - the release 1.1 flow, rebuilt (layout equal to the release's)
+     - 474.5
+     - 353.3, 373.5, 436.0
+     - 48.6
+     - +13.5, +10.9
+   * - S1
+     - every clock cell SLVT, register-level gates SLVT ICGx2
+     - 390.0
+     - 293.4, 312.7, 354.3
+     - 35.4
+     - +17.4, +11.2
+   * - S2
+     - S1 with the upper tree levels five times as wide, twice spaced
+     -
+     - 320.2, 343.3, 389.3
+     - 44.2
+     - +15.7, +8.9
+   * - S3
+     - S1 with the upper tree levels at minimum width, twice spaced
+     -
+     - 294.6, 312.7, 354.0
+     - 33.6
+     - +16.6, +10.8
+   * - T1
+     - S1 with the drawn trunk at minimum width, balance aimed at the latest
+       window's end
+     - 467.6
+     - not routed
+     -
+     -
+   * - T2
+     - the trunk five times as wide, the aim fixed at the latest bare window
+       middle, trims by the branch driver's flavour
+     - 338.2
+     - 263.3, 290.9, 334.6
+     - 46.0
+     - +10.6, +10.8
+   * - T3
+     - T2 with no idle spine driver and a second routed repair round
+     - 335.4
+     - 260.2, 289.2, 334.3
+     - 48.9
+     - +13.1, +11.2
+   * - T4
+     - T3 with 25 ps of skew allowed in each root's tree instead of 50
+     - 337.6
+     - 268.6, 293.0, 342.9
+     - 45.6
+     - +14.1, +10.7
+
+SLVT clock cells alone took 84.5 ps off the tree stage and 81.7 ps off the
+routed latest sink, and left setup and hold as they were. The cap was then
+missed by 4.3 ps. On the upper tree levels a five-fold rule cost 35 ps, since
+the small buffers there drive a wider wire's capacitance, and double spacing
+at minimum width changed nothing, so the tree keeps the platform's rule below
+the roots (``-apply_ndr none``).
+
+The drawn trunk (runs T1 to T4) takes every load of ``clk`` as a root: the
+seven unit gates, the three small gates on ``clk`` and six BUFx4f that gather
+the 30 ungated flops by place. The builder draws the register-level gates'
+nets first and then each root's net. A spine of SLVT BUFx24 runs along the
+north edge from the pin, one driver every 150 um, and each root taps it
+through an SLVT BUFx16f of its own above it. Once drawn, each root's sinks
+are timed at SS, and BUFx2 delay cells between a root's branch and its pin,
+trimmed by flavour, bring every root's window middle to the latest bare
+middle.
+
+The drawn trunk at minimum width priced each 150 um spine step at 114 ps, and
+the balance, aimed at the end of the latest window, chased its own aim up by
+22 ps in three rounds. With the rule of five-fold width the same step read
+56 ps at the tree stage and 52 ps routed, so the estimate reads the rule. With
+the aim fixed before any padding the balance converged in six rounds. On the
+flow's extraction T3 met the cap: the latest routed sink arrived at 334.3 ps,
+with skew 48.9 ps at SS and 44.4 ps at FF (31.1 ps in release 1.1). A tighter skew in each root's tree (T4) did not narrow the windows and
+lost 8.6 ps.
+
+In T3 the first routed repair round left setup at -29.8 ps. Its slew repair
+had put three slow buffers on a long net from the placement buffer to the
+record flags, which the estimate before routing had passed. The flow now
+gives a miss that extraction shows one more round of setup and hold repair on
+the extracted wires, which brought setup to +13.1 ps.
+
+The flow had priced clock wires with ``set_wire_rc -clock -layer M5``. With
+that line, without it, and with M2 or M7 named, the tree stage of T3 gave the
+same arrivals at a trunk pin, a unit gate and a flop, and the databases of T3
+at the tree stage and of S1 after routing were the same without the line, so
+the setting is no longer in the flow.
+
+Sign-off's view of the drawn trunk
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run --only clocks,slack,electrical`` on T3 passed ``electrical``
+and failed ``slack``:
+
+.. code-block:: text
+
+   fail hold/func/FF: -0.015961 ns (at least 0), u_ingress.beat_data[72]$_DFFE_PP_/QN
+        to u_pbuf.u_line_buffer.g_slice[0].u_sram.u_macro/wd_in[200]; 76 of 49132 endpoints miss
+
+On this path the flow's extraction put the placement buffer's branch driver
+at 32.0 ps and sign-off's at 52.8 ps at FF. Sign-off's parasitics give the
+branch net 1,914 ohm, 1,584 of it on one M7 segment of about 125 um, which is
+12.7 ohm/um, the minimum width's resistance. The flow's extraction gives the
+whole net 615 ohm. Our clock report read with sign-off's SS parasitics put
+the latest sink at 378.3 ps and the skew at 82.6 ps. Sign-off's extraction
+thus does not see the five-fold width, and the drawn trunk's gain rests on
+it, so the drawn trunk is not in the flow. A trunk at minimum width needs a
+driver every 50 to 75 um, which is what the tree builder's trunk has. A third
+builder call that drew the trunk to the roots of T3 (B1) read 451.3 ps at the
+tree stage and was not routed. The ``clocks`` check of the T3 run was stopped
+unfinished once the choice was made.
+
+Release 1.2 therefore keeps S1, the release 1.1 tree with SLVT cells, and the
+cap stays listed at 354.3 ps.
+
+Time below each unit gate at SS, routed (S1, the release layout), from the
+gate's clock pin to its sinks; the release 1.1 figures were read at the tree
+stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit gate
+     - sinks
+     - gate's clock pin, late (ps)
+     - below the pin, mean and latest (ps)
+     - latest sink (ps)
+     - release 1.1 below the pin, mean and latest (ps)
+   * - records
+     - 8,322
+     - 175.6
+     - 148.0, 177.0
+     - 352.6
+     - 223.8, 254.1
+   * - placement buffer
+     - 3,945
+     - 181.3
+     - 143.8, 172.8
+     - 354.1
+     - 196.9, 222.7
+   * - forwarding buffer
+     - 3,531
+     - 181.4
+     - 137.7, 163.5
+     - 345.0
+     - 190.5, 215.1
+   * - ingress
+     - 3,267
+     - 179.5
+     - 151.5, 174.8
+     - 354.3
+     - 197.2, 223.6
+   * - order
+     - 1,604
+     - 218.3
+     - 106.3, 122.9
+     - 341.1
+     - 155.5, 173.9
+   * - acknowledgment path
+     - 782
+     - 192.8
+     - 131.1, 153.2
+     - 346.0
+     - 174.8, 195.9
+   * - register bus, CRC, tick, intake
+     - 25 to 96
+     - 244.7 to 267.3
+     - 68.3 to 80.3
+     - 336.5 to 352.4
+     -
+
+SLVT took 45 to 75 ps out of the large units' trees. The builder balances
+the sinks, so the latest sinks of records, the placement buffer and ingress
+lie within 2 ps of each other, and no single unit's tree sets the cap.
+Regional copies of the large units' gates were not built in this attempt.
+
+The drawn trunk's nets were clock nets (``USE CLOCK`` in the DEF) and the
+clock picture drew them. Its scripts, like the three trials of release 1.1,
+were made on branches that are not part of this repository, so the commits
+that the sections above name cannot be checked out from it. The clock picture
+in the repository is that of the release 1.2 layout.

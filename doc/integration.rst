@@ -161,16 +161,16 @@ every macro figure below is an estimate.
      - macros
      - from
    * - full load (``workload`` run, 4 KB writes back to back)
-     - 47.36 mW in the traffic window; 34.72 mW over the whole run
-     - 25.39 mW from their Liberty views in the traffic window; 46.46 mW at
+     - 47.21 mW in the traffic window; 35.85 mW over the whole run
+     - 25.39 mW from their Liberty views in the traffic window; 46.45 mW at
        the specification's per-macro figures over the whole run
-     - own power check; sign-off ``power`` (81.18 mW in all)
+     - own power check; sign-off ``power`` (82.30 mW in all)
    * - 25% load (``load25`` run)
-     - 12.85 mW, 27.1% of full load
+     - 12.96 mW, 27.4% of full load
      - 8.01 mW from their Liberty views
      - own power check
    * - idle (``idle`` run, chains enabled, no traffic)
-     - 0.76 mW, 1.6% of full load
+     - 0.94 mW, 2.0% of full load
      - 1.55 mW, 1.29 mW of it leakage; no macro is enabled
      - own power check
 
@@ -181,9 +181,9 @@ counts the whole ``workload`` run, set-up included, and its mean is lower
 than the traffic window's. The power limits of the specification are judged
 on standard cells only. The IR
 analysis takes the sign-off figure at 1.25 times. The figures are those of
-the layout of release 1.1, from the whole sign-off run of commit 04df879 and
-its own checks, where every load annotated the same 114,220 driver pins (the
-release 1.1 record).
+the layout of release 1.2, from the release run on commit 7232f26 and its
+own checks, where every load annotated all 112,142 driver pins of the
+netlist (the release 1.2 record).
 
 Power grid and bumps
 --------------------
@@ -200,10 +200,10 @@ full-load power is shared with the chip's grid above the bumps.
    :width: 640
 
 The IR map is drawn by ``make ir-map`` from the sign-off ``ir`` check of the
-whole run of commit 04df879: VDD on the left, VSS on the right, the worst pin
-of each 2 um bin coloured on a scale of 0 to 12.5 mV, grey where a bin has no
-pins, the macros as grey blocks. The worst drop is 11.61 mV on VDD and
-12.30 mV on VSS, 1.76% of the 0.7 V at which the analysis solves, with the
+release run on commit 7232f26: VDD on the left, VSS on the right, the worst
+pin of each 2 um bin coloured on a scale of 0 to 20 mV, grey where a bin has
+no pins, the macros as grey blocks. The worst drop is 15.05 mV on VDD and
+12.54 mV on VSS, 2.15% and 1.79% of the 0.7 V at which the analysis solves, with the
 macros' power taken from their Liberty views (an estimate). The chip's own
 drop from its bumps to the block's M9 straps comes on top.
 

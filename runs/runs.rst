@@ -147,3 +147,52 @@ marked; hold is at FF. Area is standard cells and macros.
      - not run
      - 30,610 (the release 1.1 layout)
      - scan enable timed in the shift mode
+   * - SLVT clock cells (S1, the release 1.2 flow), flow's report
+     - routed, ECO
+     - +17.4
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - not read
+     - clock tree record, release 1.2
+   * - trunk drawn on five-fold wire with delay cells (T3), flow's report
+     - routed, ECO in two rounds
+     - +13.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - not read
+     - clock tree record, release 1.2
+   * - the same layout (T3), sign-off timing
+     - sign-off ``slack`` (FAIL), ``electrical`` (PASS); ``clocks`` stopped
+       unfinished
+     - not read
+     - n/a
+     - -16.0 (76 macro inputs)
+     - n/a
+     - not run
+     - not read
+     - clock tree record, release 1.2
+   * - release 1.2, figures renewed (commit 7232f26)
+     - sign-off ``size``, ``placement``, ``routing``, ``power``,
+       ``corners``, ``parasitics``, ``slack``, ``electrical`` with
+       ``--record`` (PARTIAL, 8 passed)
+     - +28.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 30,450 (sign-off's cells and macros)
+     - release 1.2
+   * - release 1.2, release run on the layout of commit 7232f26
+     - sign-off ``--release`` (FAIL on ``record``: ``excepted_endpoints``
+       796 against 598; 29 passed)
+     - +28.0
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 30,450 (sign-off's cells and macros)
+     - release 1.2

@@ -178,7 +178,9 @@ What is still open
 Next step
 ---------
 
-``signoff run signoff/rotuma_crf.toml --only exceptions --record`` on the
-same build renews ``excepted_endpoints`` (@EXC@). The release run then has
-to be repeated on that figure list, about two hours, before release 1.2 can
-be called signed off.
+``signoff run signoff/rotuma_crf.toml --only exceptions --record -j 8`` on
+the same build ran for 4,205 s (PARTIAL, 1 passed) and wrote
+``excepted_endpoints`` 796 to the figure list, with ``exceptions`` 8 and
+``max_delays_ns`` 10.943 unchanged. The release run has to be repeated on
+this list, about two hours, before release 1.2 can be called signed off. It
+was not repeated in this record.

@@ -7,7 +7,7 @@ rotuma_crf,bench_traffic_start_ns,2115
 rotuma_crf,cell_area_um2,16596.3
 rotuma_crf,core_area_um2,64282.6
 rotuma_crf,die_area_um2,65840.9
-rotuma_crf,excepted_endpoints,598
+rotuma_crf,excepted_endpoints,796
 rotuma_crf,exceptions,8
 rotuma_crf,hold_slack_ns,0.006699
 rotuma_crf,max_delays_ns,10.943

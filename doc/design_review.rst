@@ -663,7 +663,12 @@ each finding.
        18 nW and an SLVT BUFx16f 51 nW, so the 3,409 gates and 757 tree
        buffers add about 0.08 mW against 47 mW. Every clock cell is now SLVT, the flops stay
        RVT. The latest sink came from 474.5 to 390.0 ps at the tree stage
-       and from 436.0 to 354.3 ps routed, with setup and hold as before.
+       and from 436.0 to 354.3 ps routed, with setup and hold in the flow's
+       report as before. Sign-off read hold at FF at +6.7 ps on that first
+       layout, below release 1.0's +7.7 ps, on a macro write-data input
+       whose capture clock it reads later than the flow; the routed repair
+       now aims at 16 ps in place of 10, and sign-off reads +12.1 ps.
+       SLVT share 4.69%, idle share 2.0%.
      - clock tree record, release 1.2; SLVT share, power shares and FF hold
        in the release 1.2 record
    * - H2

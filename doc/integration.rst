@@ -26,28 +26,30 @@ Clocks
      - port registers from the mean (ps)
    * - SS
      - 293.4
-     - 312.7
+     - 312.8
      - 354.3
      - 35.4
      - 19.1
    * - FF
-     - 187.5
-     - 200.2
+     - 187.4
+     - 200.3
      - 227.9
-     - 24.4
-     - 11.7
+     - 24.5
+     - 11.8
 
 The latest figure includes the 5% late derate. Earliest, mean and skew are
 the middle of the early and late arrivals, and the last column is the
 largest distance of a port register's middle from the mean. They come from
 our clock report (``make clock-report``) on the routed layout of release 1.2
-with the flow's parasitics. The hand-off constraints carry the registers'
-mean arrival from the hand-off parasitics (section Views).
+(commit b5dda5c, its release build) with the flow's parasitics. The hand-off
+constraints carry the registers' mean arrival from the hand-off parasitics (section Views).
 
 - ``apb_clk`` is 10 ns and asynchronous to ``clk``. The block synchronises
   every crossing itself. Its 87 sinks, the APB slave's flops, arrive at 66.8
   to 107.6 ps (mean 93.2 ps) at SS and 38.3 to 63.9 ps (mean 55.5 ps) at FF,
-  on the same basis.
+  on the same basis. These were read on the first layout of release 1.2
+  (commit 7232f26), whose routed layout before the final repair is the same
+  as that of the release, and were not read again.
 - In scan shift both clocks run at 10 ns.
 
 Resets
@@ -161,12 +163,12 @@ every macro figure below is an estimate.
      - macros
      - from
    * - full load (``workload`` run, 4 KB writes back to back)
-     - 47.21 mW in the traffic window; 35.85 mW over the whole run
+     - 47.48 mW in the traffic window; 36.04 mW over the whole run
      - 25.39 mW from their Liberty views in the traffic window; 46.45 mW at
        the specification's per-macro figures over the whole run
-     - own power check; sign-off ``power`` (82.30 mW in all)
+     - own power check; sign-off ``power`` (82.49 mW in all)
    * - 25% load (``load25`` run)
-     - 12.96 mW, 27.4% of full load
+     - 13.03 mW, 27.4% of full load
      - 8.01 mW from their Liberty views
      - own power check
    * - idle (``idle`` run, chains enabled, no traffic)
@@ -181,8 +183,8 @@ counts the whole ``workload`` run, set-up included, and its mean is lower
 than the traffic window's. The power limits of the specification are judged
 on standard cells only. The IR
 analysis takes the sign-off figure at 1.25 times. The figures are those of
-the layout of release 1.2, from the release run on commit 7232f26 and its
-own checks, where every load annotated all 112,142 driver pins of the
+the layout of release 1.2, from the release build of commit b5dda5c and its
+own checks, where every load annotated all 113,631 driver pins of the
 netlist (the release 1.2 record).
 
 Power grid and bumps
@@ -200,10 +202,10 @@ full-load power is shared with the chip's grid above the bumps.
    :width: 640
 
 The IR map is drawn by ``make ir-map`` from the sign-off ``ir`` check of the
-release run on commit 7232f26: VDD on the left, VSS on the right, the worst
+release build of commit b5dda5c: VDD on the left, VSS on the right, the worst
 pin of each 2 um bin coloured on a scale of 0 to 20 mV, grey where a bin has
-no pins, the macros as grey blocks. The worst drop is 15.05 mV on VDD and
-12.54 mV on VSS, 2.15% and 1.79% of the 0.7 V at which the analysis solves, with the
+no pins, the macros as grey blocks. The worst drop is 15.08 mV on VDD and
+12.57 mV on VSS, 2.15% and 1.80% of the 0.7 V at which the analysis solves, with the
 macros' power taken from their Liberty views (an estimate). The chip's own
 drop from its bumps to the block's M9 straps comes on top.
 

@@ -196,3 +196,31 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 30,450 (sign-off's cells and macros)
      - release 1.2
+   * - routed hold repair aimed at 16 ps (commit a70392c), flow's report
+     - routed, ECO
+     - +17.4
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 30,789 (flow's design area)
+     - release 1.2
+   * - the same layout, sign-off timing
+     - sign-off ``slack`` (PASS, 36 of 36)
+     - +28.4
+     - 0
+     - +12.1
+     - n/a
+     - not run
+     - not read
+     - release 1.2
+   * - release 1.2, release build of commit b5dda5c
+     - ``make signoff`` from a clean checkout with ``--release`` (SIGNOFF
+       PASS, 30 passed)
+     - +28.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 30,561 (sign-off's cells and macros)
+     - release 1.2

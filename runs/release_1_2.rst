@@ -228,6 +228,21 @@ Worst paths of the release run:
 The worst output setup path lost 11.1 ps against the first layout (+75.8 ps),
 and the worst setup path gained 0.4 ps.
 
+Release run on the same build
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After ``make signoff`` had ended, the release run was made once more on the
+same build, as a run of its own:
+
+.. code-block:: text
+
+   signoff run signoff/rotuma_crf.toml --release -j 4 --out build/signoff_release
+
+It ran for 6,009 s, for part of which the test command ran beside it, and
+ended ``SIGNOFF PASS rotuma_crf: 30 passed; not applicable: frozen,
+antenna, levels, faults``. Its 103 figures equal those of the first release
+run but one, the RTL simulation's wall time (5.0 against 5.9 s).
+
 Own checks on the same build
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -282,7 +297,8 @@ Test command
 ~~~~~~~~~~~~
 
 ``bash .ci/run`` in a fresh clone of commit b5dda5c with an empty HOME passed
-7 of 7 steps in 687 s.
+7 of 7 steps in 687 s, and in a fresh clone of commit 9c1849f, which adds
+records only, 7 of 7 in 572 s, beside the second release run.
 
 Against release 1.1
 -------------------

@@ -224,3 +224,12 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 30,561 (sign-off's cells and macros)
      - release 1.2
+   * - release 1.2, release run on the same build
+     - sign-off ``--release`` (SIGNOFF PASS, 30 passed)
+     - +28.4
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 30,561 (sign-off's cells and macros)
+     - release 1.2

@@ -50,6 +50,21 @@ proc save_stage {name} {
   write_def $::layout_dir/$name.def
 }
 
+# ROUTED EXTRACTION
+# A routed stage's DEF is extracted in OpenROAD as sign-off extracts it (flow/extract.tcl), and the
+# timer reads the result. save_stage must have written the DEF first.
+set flow_dir [file dirname [info script]]
+proc extract_routed {name} {
+  set ::env(EXTRACT_DEF) $::layout_dir/$name.def
+  set ::env(EXTRACT_SPEF) $::layout_dir/$name.spef
+  set log $::layout_dir/${name}_extract.log
+  if {[catch {exec {*}$::env(EXTRACT_RUN) $::flow_dir/extract.tcl > $log 2>@1} message]} {
+    puts [exec tail -20 $log]
+    error "extraction of $name failed: $message"
+  }
+  read_spef $::layout_dir/$name.spef
+}
+
 # CHECKS
 proc check_constraints {} {
   with_output_to_variable report { check_setup -verbose }

@@ -96,11 +96,9 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $
   global_connect
   check_placement -verbose
 
-  # Extraction drops the router's patches, so the layout is saved ahead of it.
+  # The extraction reads the saved DEF, so the layout is saved ahead of it.
   save_stage 6_final
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $layout_dir/6_final.spef
-  read_spef $layout_dir/6_final.spef
+  extract_routed 6_final
 
   # SECOND ROUND
   # Nets that the first round routes anew can come out slower than their estimate. A miss that
@@ -121,9 +119,7 @@ if {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $
     global_connect
     check_placement -verbose
     save_stage 6_final
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $layout_dir/6_final.spef
-    read_spef $layout_dir/6_final.spef
+    extract_routed 6_final
   }
 }
 write_verilog $layout_dir/6_final.v

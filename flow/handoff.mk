@@ -30,11 +30,12 @@ $(HANDOFF_DIR)/rotuma_crf.gds: $(LAYOUT_DIR)/6_final.gds
 	cp $< $@
 
 # PARASITICS
-# The database, not the DEF, is the prerequisite, as for the GDS. ASAP7 has one set of extraction
-# rules, so the fast corner's file is a copy of the slow one's.
-$(HANDOFF_DIR)/rotuma_crf_SS.spef: $(HANDOFF_ODB) flow/handoff_spef.tcl
-	$(call handoff_run,handoff_spef.tcl,$(HANDOFF_DIR)/spef.log,$(OPENROAD) -no_splash -exit,FINAL_DEF=$(LAYOUT_DIR)/6_final.def)
-	@mv $(HANDOFF_DIR)/rotuma_crf.spef $@
+# The routed stages extract the final layout as sign-off does (flow/extract.tcl), so the hand-off
+# takes that file. ASAP7 has one set of extraction rules, so the fast corner's file is a copy of
+# the slow one's.
+$(HANDOFF_DIR)/rotuma_crf_SS.spef: $(HANDOFF_ODB)
+	@mkdir -p $(@D)
+	cp $(LAYOUT_DIR)/6_final.spef $@
 
 $(HANDOFF_DIR)/rotuma_crf_FF.spef: $(HANDOFF_DIR)/rotuma_crf_SS.spef
 	cp $< $@

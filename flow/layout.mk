@@ -4,8 +4,12 @@ LAYOUT_NETLIST := $(SYNTH_NETLIST)
 LAYOUT_SDC := $(SDC_FILE)
 LAYOUT_MODE := layout
 LAYOUT_THREADS := 6
+# The routed stages extract in OpenROAD, on one thread as sign-off does (flow/extract.tcl).
+EXTRACT_RUN = $(OPENROAD) -no_splash -exit
+EXTRACT_THREADS := 1
 LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
-  LAYOUT_THREADS=$(LAYOUT_THREADS) SIGNOFF_MODE=$(LAYOUT_MODE)
+  LAYOUT_THREADS=$(LAYOUT_THREADS) SIGNOFF_MODE=$(LAYOUT_MODE) \
+  EXTRACT_RUN="$(EXTRACT_RUN)" EXTRACT_THREADS=$(EXTRACT_THREADS)
 LAYOUT_COMMON := flow/settings.tcl flow/common.tcl tools/layout.mk tools/layout_checks.tcl
 
 OPENROAD := openroad
@@ -60,7 +64,7 @@ $(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb
 
 # ROUTING
 $(LAYOUT_DIR)/5_route.sha256: $(LAYOUT_DIR)/4_cts.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/route.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
+	$(call content_stamp,$(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/route.tcl flow/extract.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
 
 # Detailed routing runs on eight threads, held to eight cores so that its run time can be compared.
 ROUTE_CORES := 0-7
@@ -71,7 +75,7 @@ $(LAYOUT_DIR)/5_route.def: $(LAYOUT_DIR)/5_route.odb
 
 # ECO
 $(LAYOUT_DIR)/6_final.sha256: $(LAYOUT_DIR)/5_route.odb FORCE
-	$(call content_stamp,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/eco.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
+	$(call content_stamp,$(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) $(LAYOUT_COMMON) flow/corners.tcl flow/eco.tcl flow/extract.tcl,$(LAYOUT_MODE) $(LAYOUT_THREADS))
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_DIR)/6_final.sha256
 	$(call run_layout,eco,$(LAYOUT_DIR)/6_final.log,,taskset -c $(ROUTE_CORES))

@@ -39,14 +39,12 @@ global_connect
 check_placement -verbose
 check_supplies
 
-# Extraction drops the router's patches, so the layout is saved ahead of it.
+# The extraction reads the saved DEF, so the layout is saved ahead of it.
 save_stage 5_route
 write_verilog $layout_dir/5_route.v
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/5_route.spef
-read_spef $layout_dir/5_route.spef
+extract_routed 5_route
 report_stage_timing 5_route
 report_clock_skew
 report_clock_latency

@@ -76,8 +76,9 @@ set register_gate_cell ICGx2_ASAP7_75t_SL
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL ;# a BUFx4f on a macro clock pin took 56 ps and made it the latest sink
 set sram_tap_window 10          ;# ps around the arrival of the register branches
 set hold_margin 5               ;# ps at FF, the repair after the tree
-set eco_hold_margin 16          ;# ps at FF, the routed repair's aim: sign-off read a macro write path 4.5 ps under the flow
-                                ;# (release 1.2), and the top's flat timing may read a few ps less again
+set eco_hold_margin 10          ;# ps at FF, the routed repair's aim. The routed stages read sign-off's extraction,
+                                ;# on which the flow's timer read the worst hold path as sign-off did; the aim keeps
+                                ;# room for the top's flat timing, which may read a few ps less
 set eco_setup_margin 10         ;# ps at SS, the routed repair's aim
 set eco_max_slew 110             ;# ps at SS on data nets in the routed repair
 

@@ -8,8 +8,10 @@ if {$mode ni {func shift layout}} {
 }
 
 # CORE CLOCK
+# Scan shift runs the core clock at the shift period.
+set shift_period 10000
 if {$mode eq "shift"} {
-    set core_period 10000
+    set core_period $shift_period
 } else {
     set core_period 943
 }
@@ -109,12 +111,12 @@ set_port_budget $core_scan_ports $core_clock [expr {0.4 * $core_period}] [expr {
 set_port_budget $apb_scan_ports $apb_clock [expr {0.4 * $apb_period}] [expr {0.4 * $apb_period}]
 
 # SCAN ENABLE IN LAYOUT
-# Scan enable changes only between shift and capture, under the 10 ns shift clock, and the shift
-# mode times those paths against the scan port budget, which leaves 6 ns. The layout mode sets the
-# same 6 ns as a bound, so repair builds a tree for fanout and slew instead of one for a 943 ps
+# Scan enable changes only between shift and capture, under the shift clock, and the shift mode
+# times those paths against the scan port budget, which leaves 0.6 of the shift period. The layout
+# mode sets the same bound, so repair builds a tree for fanout and slew instead of one for a 943 ps
 # setup that no mode asks for.
 if {$mode eq "layout"} {
-    set_max_delay [expr {0.6 * $apb_period}] -from [get_ports scan_en]
+    set_max_delay [expr {0.6 * $shift_period}] -from [get_ports scan_en]
 }
 
 # RESETS

@@ -17,7 +17,7 @@ set_mode layout
 source $platform_dir/setRC.tcl
 read_spef $layout_dir/5_route.spef
 bar_cells
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 
 # PORT BUFFERS
 # Every data port needs a buffer or inverter between it and the logic. Repairs can join logic

@@ -19,7 +19,7 @@ PICTURE_CLOCK := doc/images/rotuma_crf_clock.png
 PICTURE_WIDTH := 640
 PICTURE_DIR := $(BUILD_DIR)/pictures
 
-.PHONY: floorplan pdn place cts route eco gds picture picture-routed picture-clock clock-report \
+.PHONY: floorplan pdn place cts route eco gds picture picture-routed picture-clock clock-report clock-layers \
   signoff-timing signoff-full check-floorplan check-floorplan-negative layout-early
 
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -120,6 +120,13 @@ picture-clock: $(LAYOUT_DIR)/6_final.def flow/picture_clock.py
 	  python3 flow/picture_clock.py > $(PICTURE_DIR)/picture_clock.log 2>&1 || { tail -5 $(PICTURE_DIR)/picture_clock.log >&2; exit 1; }
 	@cat $(PICTURE_DIR)/picture_clock.log
 	@test -s $(PICTURE_CLOCK)
+
+# CLOCK WIRE BY LAYER
+# The routed clk wire of a stage's DEF by layer, split into trunk, upper tree levels and leaf nets.
+CLOCK_LAYERS_STAGE ?= 6_final
+clock-layers: $(LAYOUT_DIR)/$(CLOCK_LAYERS_STAGE).def flow/clock_layers.py
+	CLOCK_DEF=$< CLOCK_CSV=$(LAYOUT_DIR)/$(CLOCK_LAYERS_STAGE)_clock_layers.csv \
+	  python3 flow/clock_layers.py | tee $(LAYOUT_DIR)/$(CLOCK_LAYERS_STAGE)_clock_layers.rpt
 
 # FLOORPLAN CHECK
 check-floorplan: $(LAYOUT_DIR)/3_place.def

@@ -4,7 +4,7 @@ source [file dirname [info script]]/corners.tcl
 set ::clock_tree_built 1
 read_stage $layout_dir/4_cts.odb
 bar_cells
-set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$clock_layer_top
 
 # GLOBAL ROUTE
 # No overflow is accepted: the route stops here rather than leave shorts to the detailed router.

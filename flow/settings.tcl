@@ -36,6 +36,12 @@ set clock_pin_offset 5.0        ;# clk from the northwest corner
 # ROUTING
 set signal_layer_bottom M2
 set signal_layer_top M7
+# Clock nets that drive clock cells (the trunk and the upper tree levels) are routed on M5 to M7,
+# whose resistance is 12 to 19 ohm/um against 36 and 46 on M3 and M2; leaf nets keep the signal
+# layers. The tree builder is not given the range: with it, its tree came out 12.6 ps later at the
+# tree stage (clock tree record, section Release 1.3).
+set clock_layer_bottom M5
+set clock_layer_top M7
 
 # POWER GRID
 set rail_width 0.018

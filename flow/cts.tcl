@@ -4,7 +4,103 @@ source [file dirname [info script]]/corners.tcl
 read_stage $layout_dir/3_place.odb
 bar_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
+
+# REGIONAL UNIT GATES
+# Each large unit spreads over much of the core, and one gate at the centre of its sinks sends the
+# clock out from there and back again. The unit's gate gets a copy for each further region of its
+# loads (register gates, flops and macros), on the same clock, enable and test enable, and each
+# copy takes the loads of its region. The regions come from k-means on the load positions, started
+# from the load farthest from the centre and then each load farthest from the centres so far, so
+# the split repeats exactly. Each copy is named as a unit gate, so it is sized, placed at the centre
+# of its loads and timed as one below.
+proc load_regions {loads count} {
+  set points [lmap load $loads {lrange [$load getAvgXY] 1 2}]
+  set cx 0.0
+  set cy 0.0
+  foreach p $points { set cx [expr {$cx + [lindex $p 0]}]; set cy [expr {$cy + [lindex $p 1]}] }
+  set cx [expr {$cx / [llength $points]}]
+  set cy [expr {$cy / [llength $points]}]
+  set centres {}
+  set start [list $cx $cy]
+  while {[llength $centres] < $count} {
+    set best_point ""
+    set best_distance -1
+    foreach p $points {
+      set nearest inf
+      foreach c [expr {[llength $centres] ? $centres : [list $start]}] {
+        set nearest [expr {min($nearest, abs([lindex $p 0] - [lindex $c 0]) + abs([lindex $p 1] - [lindex $c 1]))}]
+      }
+      if {$nearest > $best_distance} {
+        set best_distance $nearest
+        set best_point $p
+      }
+    }
+    lappend centres $best_point
+  }
+  for {set round 0} {$round < 30} {incr round} {
+    set members [lrepeat $count {}]
+    set index 0
+    foreach p $points {
+      set best 0
+      set best_distance inf
+      for {set i 0} {$i < $count} {incr i} {
+        set c [lindex $centres $i]
+        set distance [expr {abs([lindex $p 0] - [lindex $c 0]) + abs([lindex $p 1] - [lindex $c 1])}]
+        if {$distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+      }
+      lset members $best [concat [lindex $members $best] $index]
+      incr index
+    }
+    set moved {}
+    for {set i 0} {$i < $count} {incr i} {
+      set sx 0.0
+      set sy 0.0
+      foreach m [lindex $members $i] {
+        set sx [expr {$sx + [lindex $points $m 0]}]
+        set sy [expr {$sy + [lindex $points $m 1]}]
+      }
+      set n [llength [lindex $members $i]]
+      lappend moved [expr {$n ? [list [expr {$sx / $n}] [expr {$sy / $n}]] : [lindex $centres $i]}]
+    }
+    if {$moved eq $centres} break
+    set centres $moved
+  }
+  return [lmap group $members {lmap m $group {lindex $loads $m}}]
+}
+
 set block [ord::get_db_block]
+set regional_copies {}
+foreach {unit count} $regional_gates {
+  set gate [$block findInst $unit.u_clock_gate.u_icg]
+  set loads {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads $load
+    }
+  }
+  set region 0
+  foreach group [load_regions $loads $count] {
+    incr region
+    if {$region == 1} continue
+    set name $unit.u_clock_gate_region$region.u_icg
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block $unit.u_clock_gate_region$region.gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+    }
+    lappend regional_copies $name
+    puts "regional gate $name: [llength $group] loads"
+  }
+}
 
 # SRAM CLOCK PINS
 # The tree builder puts the macros on a tree of their own, well ahead of the flops. Their clock
@@ -20,7 +116,7 @@ foreach macro [macro_instances] {
 # Synthesis leaves every gate at the smallest RVT size. Each is swapped for an SLVT gate, and the
 # unit gates, which drive the first level of their trees, for a larger one.
 set database [ord::get_db]
-set unit_gates [lmap unit $trunk_units {string cat $unit .u_clock_gate.u_icg}]
+set unit_gates [concat [lmap unit $trunk_units {string cat $unit .u_clock_gate.u_icg}] $regional_copies]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} continue
   if {[$inst getName] in $unit_gates} {

@@ -4,7 +4,8 @@ Every net of the clk tree is drawn from its routed wires: the trunk from the clk
 unit-level clock gates in black, each level below a unit gate in a colour of its own (a level
 counts the clock cells, buffers and register-level gates, after the unit gate), and the leaf nets
 that drive only registers and macros thin and faint; branches off the trunk that no unit gate
-heads are drawn in cyan. The unit gates are marked and named, the
+heads are drawn in cyan. The unit gates and their regional copies are marked and named (a copy
+with its region's number), the
 macros outlined, the other cells drawn faint, and the apb_clk tree in grey. The picture says nothing about delay; the clock report gives the arrivals.
 """
 import collections
@@ -164,7 +165,7 @@ unreached = sorted(set(drivers) - set(stage))
 if unreached:
     raise SystemExit(f"{len(unreached)} clock nets are not reached from a clock pin, such as {unreached[0]}")
 deepest = max(stage[net] for net in stage if tree[net] == root_pin)
-unit_gates = sorted(name for name in cells if re.fullmatch(r"u_\w+\.u_clock_gate\.u_icg", name))
+unit_gates = sorted(name for name in cells if re.fullmatch(r"u_\w+\.u_clock_gate(_region\d+)?\.u_icg", name))
 print(f"{len(drivers)} clock nets, {deepest + 1} stages of the {root_pin} tree, {len(unit_gates)} unit gates")
 
 # ROLES
@@ -274,7 +275,9 @@ for name in unit_gates:
     centre = cells[name].center()
     top.shapes(gate_frame).insert(db.DBox(centre.x - gate_size / 2, centre.y - gate_size / 2,
                                           centre.x + gate_size / 2, centre.y + gate_size / 2))
-    label(name.split(".")[0][2:], centre.x, centre.y + gate_size * 0.7, label_height * 0.75, centre=True)
+    region = re.search(r"_region(\d+)", name)
+    text = name.split(".")[0][2:] + (f" {region.group(1)}" if region else "")
+    label(text, centre.x, centre.y + gate_size * 0.7, label_height * 0.75, centre=True)
 
 # LEGEND
 entries = [(f"trunk, {trunk_stages} stages", trunk_colour), ("unit gate", 0xFFFFFF)]

@@ -77,6 +77,7 @@ set clock_cluster_size 24       ;# register gates and flops under one leaf buffe
 set clock_cluster_diameter 60   ;# um
 set clock_buffer_distance 80    ;# um between tree cells, against about 130 in the stock tree
 set trunk_units {u_ingress u_crc32c u_order u_records u_ackpath u_pbuf u_fbuf}
+set regional_gates {u_records 4 u_pbuf 2 u_ingress 2 u_fbuf 2}   ;# units whose gate gets a copy for each further region
 set unit_gate_cell ICGx8DC_ASAP7_75t_SL  ;# drives the first level of its unit's tree directly
 set register_gate_cell ICGx2_ASAP7_75t_SL
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL ;# a BUFx4f on a macro clock pin took 56 ps and made it the latest sink

@@ -61,6 +61,10 @@ eqcheck: equiv
 # compared in functional use: both test inputs are held at 0, and the scan outputs, which
 # synthesis ties low and the stitched chains drive, are taken off both designs.
 EQUIV_LAYOUT_NETLIST ?= $(BUILD_DIR)/layout/3_place.v
+# From the clock tree on, the netlist holds SLVT clock gates, the routed one LVT flops from the
+# routed repair and fill cells.
+EQUIV_LAYOUT_LIBERTY := $(SYNTH_LIBERTY) $(foreach flavour,LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_SS_nldm_*.lib))
+EQUIV_IGNORED_CELLS := TAPCELL_ASAP7_75t_R $(foreach flavour,R L SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
 EQUIV_LAYOUT_DIR := $(or $(realpath $(BUILD_DIR)),$(abspath $(BUILD_DIR)))/eqcheck_layout
 EQUIV_DROP_SCAN_OUT := python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
   head, end, body = text.partition(");"); \
@@ -69,7 +73,7 @@ EQUIV_DROP_SCAN_OUT := python3 -c 'import re, sys; text = open(sys.argv[1]).read
   open(sys.argv[2], "w").write(head + end + body)'
 
 $(EQUIV_LAYOUT_DIR)/inputs.sha256: $(EQUIV_LAYOUT_NETLIST) $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(EQUIV_LAYOUT_NETLIST) $(SYNTH_NETLIST) $(SYNTH_REFERENCE).boxes tools/equiv.mk,$(SYNTH_LIBERTY) $(EQUIV_WALL_S))
+	$(call content_stamp,$(EQUIV_LAYOUT_NETLIST) $(SYNTH_NETLIST) $(SYNTH_REFERENCE).boxes tools/equiv.mk,$(EQUIV_LAYOUT_LIBERTY) $(EQUIV_WALL_S))
 
 $(EQUIV_LAYOUT_DIR)/passed: $(EQUIV_LAYOUT_DIR)/inputs.sha256 $(EQUIV_PASSED)
 	rm -rf $(@D)/inputs $@
@@ -82,8 +86,8 @@ $(EQUIV_LAYOUT_DIR)/passed: $(EQUIV_LAYOUT_DIR)/inputs.sha256 $(EQUIV_PASSED)
 	   echo "  - ['inputs/placed.v', 'inputs/boxes.v']"; \
 	   echo "verilog_design1_top: '$(TOP)'"; \
 	   echo "verilog_design2_top: '$(TOP)'"; \
-	   echo "liberty_files: $(call quoted_list,$(strip $(SYNTH_LIBERTY)))"; \
-	   echo "ignored_cells: ['TAPCELL_ASAP7_75t_R']"; \
+	   echo "liberty_files: $(call quoted_list,$(strip $(EQUIV_LAYOUT_LIBERTY)))"; \
+	   echo "ignored_cells: $(call quoted_list,$(EQUIV_IGNORED_CELLS))"; \
 	   echo "mode: replace"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk', 'apb_clk']"; \

@@ -900,3 +900,184 @@ the clock section as released.
      - minor
      - As K12.
      - plan, scan and clock gating
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read against its open target, the insertion cap, and
+against the agreement between the flow's figures and sign-off's. The rows
+name the run that answers each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The clock's routing layers were not set, so clock nets could take any
+       layer from M2 to M7.
+     - serious
+     - Measured first: on release 1.2 the trunk's wire lay 97.5% on M5 to M7
+       and the upper levels' 65.2%. The router's clock layer range M5 to M7
+       now holds the clock nets that reach no register or macro clock pin,
+       and the leaf nets stay free. Alone it took the latest sink from 361.0
+       to 358.7 ps on sign-off's extraction, with no overflow at global
+       route. Given to the tree builder too, it made a tree 28 ps later
+       routed, so the builder keeps the signal range. The stage budget in
+       the plan is taken from the routed layers.
+     - clock tree record, release 1.3 (clock wire by layer, runs J1a, J1b
+       and J3)
+   * - J2
+     - Finding H3 was answered only in part: no regional unit gates.
+     - serious
+     - Regional copies of the records (four regions), placement buffer,
+       ingress and forwarding buffer (two each) unit gates, each with the
+       unit's clock, enable and test enable, at the centre of its region's
+       loads, hung off the trunk. Alone they took the latest sink from
+       361.0 to 357.3 ps, and with the clock layer range to 354.3 ps. The
+       builder still balances every sink to the latest, so the copies are
+       kept to the units with the slowest branches: copies in six units lost
+       6.3 ps and broke the port register window, and a skew limit of 70 ps
+       gained nothing. The own static figures count the copies among 17
+       unit-level gates with all 3,398 register-level gates below one, and
+       sign-off's equiv and rtl checks pass on the routed netlist. The own
+       equivalence job on the routed netlist ended without an answer
+       (17,576 registers unpaired), so the copies rest on sign-off's proof.
+     - clock tree record, release 1.3 (runs J2, J2b, J3, J6); release 1.3
+       record
+   * - J3
+     - The flow's extraction and sign-off's disagreed, and the gap was
+       covered by margin.
+     - serious
+     - Both used the same rules file and via resistances. The layout
+       tool's own extractor read 176.3 pF in all against sign-off's 161.9,
+       with less as coupling, and 1.7% less resistance. The routed stages
+       and the hand-off now extract with OpenROAD as sign-off does, which
+       gives sign-off's SPEF, and the flow's timer then reads the worst hold
+       path as sign-off does (+12.05 ps on release 1.2). The routed hold aim
+       is 10 ps again. Every candidate tree was judged on that extraction.
+     - clock tree record, release 1.3 (two extractions)
+   * - J4
+     - runs/signoff.csv came from the first layout of release 1.2.
+     - minor
+     - Renewed from the release 1.3 layout with sign-off's record option
+       before the release commit.
+     - runs/signoff.csv; release 1.3 record
+   * - J5
+     - The layout mode bounded ``scan_en`` with 0.6 times the APB period.
+     - minor
+     - The constraints name the shift period, and the core clock in shift
+       and the bound both come from it.
+     - constraints
+
+Review of the release 1.3 clock plan
+------------------------------------
+
+A reader with only the statement of work and the plan worked cases through
+the changed clock section (regional copies, clock layers, extraction) and
+the paragraph on unit-level gates. The rows say how each case was answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The cap is missed and no budget in the plan sums to 350 ps.
+     - serious
+     - Not met. The plan gives the measured budget, and the cap stays listed
+       with its figure and cause after five structures. Feeding the near
+       units' gates straight from the pin was not built, because the builder
+       pads an early branch to the latest.
+     - signoff/pending; clock tree record, release 1.3
+   * - M2
+     - It was unclear whether a neighbour balances to 350 ps or to the mean.
+     - serious
+     - The plan says a neighbour balances to the registers' mean arrival at
+       each corner, from which port delays count, and reads 350 ps as a cap
+       on the latest late arrival.
+     - plan, clock tree; integration notes, clocks
+   * - M3
+     - Port paths to the unit-level gates' enables were budgeted on the late
+       arrival, with no slack given.
+     - serious
+     - The plan budgets them on the early arrival and gives the measured
+       slack: the worst unit-level enable meets setup at SS by 80 ps
+       (``axi_bvalid`` to the placement buffer's gate), a regional copy's by
+       132 ps.
+     - plan, port paths to the unit gates; release 1.3 record
+   * - M4
+     - A macro may be clocked by another copy than its channel registers.
+     - serious
+     - Measured and not changed: the four placement buffer macros lie under
+       the unit's first gate while part of their write-data registers lie
+       under its second copy or under ingress. The worst hold into a macro
+       is +10.8 ps at FF and the worst setup +61.9 ps at SS, both met.
+     - release 1.3 record, macro paths
+   * - M5
+     - Paths between a unit's regions lose common clock, and FF figures were
+       missing.
+     - minor
+     - The FF first, mean, latest and skew are in the clock report and the
+       integration notes. Hold at FF in both modes is met at sign-off. The
+       scan chains stay ordered by SS arrival, as K9.
+     - release 1.3 record; integration notes, clocks
+   * - M6
+     - A port register in ingress might lie more than 30 ps from the mean.
+     - minor
+     - Measured: the farthest port register lies 21.1 ps from the mean at SS
+       and 12.8 ps at FF.
+     - own clock report in the release 1.3 record
+   * - M7
+     - The clock-gating share was undefined and the flop counts differed.
+     - minor
+     - The plan defines the share and gives 21,765 of 21,800 flops behind a
+       gate (99.84%), one flop count throughout.
+     - plan, scan and clock gating; own static figures
+   * - M8
+     - The layer rule did not say what the router does or what was reached.
+     - minor
+     - The plan states the rule as the router applies it, a preference on
+       the nets that reach no register or macro clock pin, with the measured
+       shares on M5 to M7. The integration notes give the clock pin's layer
+       and place.
+     - plan, clock tree; integration notes, clocks
+   * - M9
+     - The extraction basis was not stated fully.
+     - minor
+     - The plan says the tree is built on estimates and the routed stages,
+       hand-off parasitics and timing models use sign-off's extraction, with
+       one RC model for SS and FF.
+     - plan, clock tree
+   * - M10
+     - The gap between late and middle arrival and the basis of older
+       figures were inconsistent.
+     - minor
+     - Corrected to 5% of the nominal arrival, about 17 ps, and each earlier
+       structure's figure now names its stage and extraction.
+     - plan, clock tree
+   * - M11
+     - The clock cells' leakage sum was wrong and used release 1.2 counts.
+     - minor
+     - Corrected with the release 1.3 counts (3,415 gates, 1,005 buffers, at
+       most 0.11 mW) against the idle budget, with the SLVT share (4.81%).
+       The own power check gives the idle and 25% load shares.
+     - plan, clock tree and power grid; release 1.3 record
+   * - M12
+     - The plan did not say where the copies are made or how they are
+       verified.
+     - minor
+     - The copies are made at the tree stage, before the tree is built.
+       Sign-off's equiv and rtl checks and the own scan shift and reset
+       checks run on the routed netlist. The equivalence proof in CI covers
+       the placed netlist, which has no copies yet, and the own equivalence
+       job on the routed netlist ended without an answer.
+     - plan, scan and clock gating; release 1.3 record

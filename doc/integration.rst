@@ -8,12 +8,12 @@ specification; the floorplan and clocking are in the design plan.
 Clocks
 ------
 
-- ``clk`` is 943 ps. Its pin is within 10 um of the northwest corner, where
-  the NIC's clock spine ends beside the MAC. Every port budget counts from
-  the mean clock arrival at the block's registers, as sign-off counts it, so
-  the stream and host neighbours and the MAC must be balanced to that mean,
-  not to the 350 ps cap. The block misses the cap by 4.3 ps at SS, and the
-  figures below are what the top must balance to.
+- ``clk`` is 943 ps. Its pin is on M5 at the north edge, 7.2 um from the
+  northwest corner, where the NIC's clock spine ends beside the MAC. Every
+  port budget counts from the mean clock arrival at the block's registers,
+  as sign-off counts it, so the stream and host neighbours and the MAC must
+  be balanced to that mean, not to the 350 ps cap. The block misses the cap
+  by 4.3 ps at SS, and the figures below are what the top must balance to.
 
 .. list-table:: ``clk`` arrival at the block's 21,723 sinks, routed layout
    :header-rows: 1
@@ -25,31 +25,31 @@ Clocks
      - skew (ps)
      - port registers from the mean (ps)
    * - SS
-     - 293.4
-     - 312.8
+     - 287.5
+     - 306.9
      - 354.3
-     - 35.4
-     - 19.1
+     - 40.9
+     - 21.1
    * - FF
-     - 187.4
-     - 200.3
-     - 227.9
-     - 24.5
-     - 11.8
+     - 186.9
+     - 200.7
+     - 230.0
+     - 26.9
+     - 12.8
 
 The latest figure includes the 5% late derate. Earliest, mean and skew are
 the middle of the early and late arrivals, and the last column is the
 largest distance of a port register's middle from the mean. They come from
-our clock report (``make clock-report``) on the routed layout of release 1.2
-(commit b5dda5c, its release build) with the flow's parasitics. The hand-off
-constraints carry the registers' mean arrival from the hand-off parasitics (section Views).
+our clock report (``make clock-report``) on the routed layout of release 1.3
+with sign-off's extraction, which the flow and the hand-off parasitics now
+use. The hand-off constraints carry the registers' mean arrival from the
+hand-off parasitics (section Views).
 
 - ``apb_clk`` is 10 ns and asynchronous to ``clk``. The block synchronises
-  every crossing itself. Its 87 sinks, the APB slave's flops, arrive at 66.8
-  to 107.6 ps (mean 93.2 ps) at SS and 38.3 to 63.9 ps (mean 55.5 ps) at FF,
-  on the same basis. These were read on the first layout of release 1.2
-  (commit 7232f26), whose routed layout before the final repair is the same
-  as that of the release, and were not read again.
+  every crossing itself. Its 87 sinks, the APB slave's flops, arrive at 100.5
+  to 117.9 ps (mean 113.9 ps) at SS and 56.5 to 68.0 ps (mean 65.4 ps) at FF,
+  as middles of the early and late arrival on the routed layout of release
+  1.3.
 - In scan shift both clocks run at 10 ns.
 
 Resets

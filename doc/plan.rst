@@ -134,7 +134,7 @@ Area that serves no function was looked for. The taps are placed with a tap
 distance of 25 um. With 50 um the floorplan check found 23,113 cells farther
 than the kit's 30 um latch-up reach from a tap in their own row, so the
 setting stays. Synthesis leaves one tie cell. The
-register-level gates drive three to six flops each, and the tree builder adds
+register-level gates drive about six flops each, and the tree builder adds
 a buffer below a gate only where its flops lie far apart.
 
 Front-end pipeline
@@ -415,13 +415,21 @@ flop that feeds it. That took the routed layout from 10,201 hold buffers
 (841 um\ :sup:`2`) to 8,746 (729 um\ :sup:`2`), and those on scan inputs from
 2,659 to 652.
 
-Each unit has one instantiated unit-level clock gate. Its enable is the OR of
+Each unit has one instantiated unit-level clock gate. The clock tree stage
+copies it by region in four units, before the tree is built, and each copy
+takes the gate's clock, enable and test enable nets (section Clock tree and
+power grid). Sign-off's equivalence and RTL checks and the own scan shift
+and reset checks run on the routed netlist, which holds the copies. The
+gate's enable is the OR of
 the unit's registered busy signal, the input valid that wakes it, a registered
 copy of its reset, and the register-bus request, read or write, or the tick, so
 neither a first beat, a reset nor a configuration write is lost. Synthesis
 infers register-level gates below the unit gates from valid-qualified register
 enables. The gates' test enables take ``scan_en``. At least 85% of flops are
-behind a gate, and we aim at 92%. Synthesis groups about six flops under a
+behind a clock gate, counted as flops whose clock passes a register-level or
+unit-level gate, and every register-level gate lies below a unit-level gate.
+We aim at 92%. In release 1.3, 21,765 of the 21,800 flops (99.84%) are
+behind a gate, and all 3,398 register-level gates lie below one. Synthesis groups about six flops under a
 register gate. A grouping of at least 16 flops a gate was measured and not
 taken, because it raised the latest clock sink by 21 ps for 268 um\ :sup:`2`
 of routed area.
@@ -471,15 +479,19 @@ routed area would be 358.5 x 179.2 um.
 Clock tree and power grid
 -------------------------
 
-The clock enters within 10 um of the northwest corner. Skew is at most 80 ps
-over all ``clk`` sinks, SRAM clock pins included, at every corner. Port
-registers stay within 30 ps of the mean arrival, and port delays count from
-that mean, as sign-off counts them. The integration notes give the mean and
-the latest arrival at each corner, so that a neighbour can be balanced to
-them. The cap is 350 ps from ``clk`` to the latest sink at SS, with the 5%
-late derate. In the figures below a sink's arrival is the middle of its early
-and late arrival, and skew is the spread of these middles. The latest sink is
-its late arrival, which lies about 15 ps above the middle at SS.
+The clock enters within 10 um of the northwest corner (the pin's layer and
+place are in the integration notes). Skew is at most 80 ps over all ``clk``
+sinks, SRAM clock pins included, at every corner. Port registers stay within
+30 ps of the mean arrival, and port delays count from that mean, as sign-off
+counts them. The figure that a neighbour balances to is therefore the mean
+arrival of the registers at each corner, which the integration notes give
+with the latest. We read the 350 ps of the statement of work as a cap on the
+late arrival of the latest sink at SS, with the 5% late derate, since that is
+the most the neighbour must wait for. In the figures below a sink's arrival
+is the middle of its early and late arrival (5% early and 5% late derate on
+cells and wires), and skew is the spread of these middles. The latest sink is
+its late arrival, which lies 5% of the nominal arrival, about 17 ps, above
+the middle at SS.
 
 Every cell of the clock network is SLVT: the tree buffers, the unit gates,
 the register-level gates and the macros' leaf buffers. Flops stay on RVT. At
@@ -487,20 +499,57 @@ SS and 20 ps of input slew an SLVT BUFx16f takes 32.4 ps at 46 fF against
 38.4 ps for the LVT buffer it replaces, 16% less, and an SLVT ICGx2 takes
 25.9 ps at 5.8 fF against 40.9 ps for the RVT gate it replaces, 37% less.
 
-The tree has three parts. The trunk runs from the pin to the seven unit-level
-gates, each placed at the centre of what it clocks. Below each unit gate a
-tree of three or four buffer levels reaches the register-level gates and the
-unit's macros. A register-level gate drives its flops either directly or
-through one buffer that the tree builder adds below it. Each macro's clock
-pin gets a BUFx12f of its own, fed from the net of its unit's tree whose
-arrival is that of the register-level gates, so the macros are clocked with
-the flops. The three small gates on ``clk`` (register bus, record tick,
-acknowledgment intake) and the 30 ungated flops are sinks of the same tree. The
-nets from the pin to the unit gates are routed at twice the spacing and
-minimum width.
+The tree has three parts. The trunk runs from the pin to the unit-level
+gates: the seven unit gates and regional copies of four of them. Records has
+four regions and the placement buffer, ingress and the forwarding buffer two
+each, so 13 unit-level gates head the unit trees. A copy has the unit's clock,
+enable and test enable and takes the loads (register-level gates, flops and
+macros) of its region. The regions come from k-means on the load positions,
+started from the load farthest from the loads' centre and then from the load
+farthest from the centres chosen so far, so the split repeats exactly. Each
+unit-level gate is an ICGx8DC placed at the centre of what it clocks. Below
+each a tree of three or four buffer levels reaches the register-level gates
+and the unit's macros. A register-level gate drives its flops either directly
+or through one buffer that the tree builder adds below it. Each macro's clock
+pin gets a BUFx12f of its own, fed from the net of its own unit-level gate's
+tree whose arrival is that of the register-level gates, so the macros are
+clocked with the flops. The three small gates on ``clk`` (register bus,
+record tick, acknowledgment intake) and the 30 ungated flops are sinks of the
+same tree. The nets from the pin to the unit-level gates are routed at twice
+the spacing and minimum width.
 
-The stage budget at SS, from the routed layout of release 1.2 (latest sink,
-in ingress):
+The tree builder balances every sink of ``clk`` to the latest, within a skew
+limit of 50 ps of its own, and pads the branches that come out early. A
+regional copy therefore lowers the latest sink only where it shortens the
+slowest branches, and the copies are kept to the four units whose trees were
+slowest below their gates. Copies for every region of about 80 um in all
+units (release 1.1) were padded back to the slowest branch, and copies for
+six units with three regions in ingress lost 6 ps at the routed stage
+against the four units here. A skew limit of 70 ps in place of 50 left the
+latest sink where it was, because the builder found nothing to gain from the
+room.
+
+The router's clock layer range is M5 to M7. It applies to every clock net
+that reaches no clock pin of a register or macro, which is the trunk and the
+upper tree levels, and the leaf nets keep the signal layers M2 to M7. A
+register-level gate's net counts as a leaf net. The platform's layer
+resistance is 46 ohm/um on M2 and 36 on M3, about 20 on M4 and M5, and 11.9
+and 12.5 on M6 and M7, all at minimum width. The range is a preference, and
+pin access and congestion leave part of the upper levels' wire below M5. In
+release 1.3, 99.1% of the trunk's wire and 60.9% of the upper levels' lies on
+M5 to M7, against 12.2% of the leaf nets'. The tree builder is not given the
+range, since with it the tree came out 12.6 ps later at the tree stage and
+28 ps later routed.
+
+The clock tree is built and repaired on the platform's wire estimates. The
+routed stages, the hand-off parasitics and the timing models use the
+parasitics that sign-off's extraction gives: OpenROAD's extractor on the
+stage's DEF, with the platform's one rules file and its via resistances. The
+rules file has a single RC model, so the same parasitics serve SS and FF.
+All routed clock figures below are read on that extraction.
+
+The stage budget at SS, from the routed layout of release 1.3 (latest sink,
+in ingress, below the ingress unit gate):
 
 .. list-table::
    :header-rows: 1
@@ -508,58 +557,62 @@ in ingress):
    * - part
      - stages
      - arrival, late (ps)
-   * - pin to the unit gate, with a detour for balance
+   * - pin to the unit gate, through the middle of the core
      - 6 buffers
-     - 177
+     - 186
    * - unit gate (ICGx8DC)
      - 1
-     - 201
+     - 214
    * - unit tree
-     - 4 buffers
-     - 325
-   * - register-level gate to the flops
+     - 3 buffers
+     - 313
+   * - register-level gate (ICGx2)
+     - 1
+     - 332
+   * - buffer below the register-level gate, to the flop
      - 1
      - 354
 
-The tree builder balances the sinks, so the units near the pin, ingress among
-them, are reached through a trunk that wanders east and back. The middles of
-all sinks lie within 36 ps, the mean is 313 ps, and the latest sink arrives
-at 354.3 ps late, 4.3 ps over the cap.
+The middles of all sinks lie within 41 ps, the mean is 307 ps, and the latest
+sink arrives at 354.3 ps late, 4.3 ps over the cap.
 
 Budget for the cap
 ~~~~~~~~~~~~~~~~~~
 
-The large units' gates are reached at 176 to 181 ps late, and their trees
-take 138 to 152 ps on average below the gate. The latest sinks of records,
-the placement buffer and ingress arrive within 2 ps of each other (352.6,
-354.1 and 354.3 ps), so shortening one unit's tree alone does not bring the
-latest sink down. A trunk drawn on five-fold M6 and M7, with delay cells to balance the near
-units, reached those gates at 150 to 170 ps and brought the latest sink to
-334 ps on the flow's extraction. Sign-off's extraction prices a five-fold
-wire at the minimum width's resistance, about 12.7 ohm/um on M7 instead of
-2.5, and read the same layout at 378 ps with 83 ps of skew and a hold miss of
-16 ps at FF. A trunk at minimum width needs a driver every 50 to 75 um, which
-is what the builder's trunk already has. So the cap is not met by this
-structure, and it stays listed with its figure.
+The unit-level gates are reached at 176 to 220 ps late, the near ones padded
+to the far ones' arrival, and every unit-level gate's latest sink lies
+between 335 and 354 ps. The builder's trunk takes every branch through the
+middle of the core, reached at 114 ps, and then out to the gates, so the
+ingress gate 173 um from the pin is reached at 186 ps. The cap asks some
+5 ps more from every slow branch at once, since the builder balances them.
 
-Four structures were built to meet the cap and balanced, and none met it at
-sign-off (clock tree record): regional unit gates (498.9 ps routed), register
-gates sized to drive their flops (428.8 ps), a trunk drawn on five-fold wire
-(415.8 ps in LVT, and 334 ps in SLVT on the flow's extraction only) and SLVT
-clock cells, which the release keeps (354.3 ps).
+Five structures were built to meet the cap and balanced, and none met it
+(clock tree record). The first three were read on the layout tool's own
+extraction, which reads a clock path faster than sign-off's: regional unit
+gates in every unit (498.9 ps routed, LVT, release 1.1), register gates sized
+to drive their flops (428.8 ps routed, LVT) and a trunk drawn on five-fold
+wire (415.8 ps routed in LVT, and 334 ps in SLVT, which sign-off's
+extraction read at 378 ps). SLVT clock cells gave 354.3 ps on that
+extraction and 361.0 ps on sign-off's (release 1.2). The regional copies of
+four unit gates with the clock layer range, which the release keeps, give
+354.3 ps on sign-off's extraction.
 
 Port paths to the unit gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A unit gate's enable is timed to the gate's own clock pin, while port delays
-count from the mean arrival at the flops. In release 1.2 the large units'
-gates are reached at 176 to 181 ps and the mean lies at 313 ps, so a gate is
-clocked about 130 ps before the mean, against 210 ps in release 1.1. The path
-from ``axi_bvalid`` to the placement buffer's unit gate therefore has 943 ps
-less the 515 ps input budget, the 130 ps between gate and mean, the gate's
-setup and the 28 ps uncertainty. The register-level gates are reached some 30
-ps before their flops, and their enables from the ports are among the worst
-setup paths.
+count from the mean arrival at the flops. In release 1.3 the large units'
+gates are reached at 186 to 220 ps and the mean lies at 307 ps, so a gate is
+clocked about 90 to 120 ps before the mean on the late arrival, and some
+10 ps more on the early arrival, at which the gate's enable is checked. The
+path from ``axi_bvalid`` to a placement buffer gate therefore has 943 ps less
+the 515 ps input budget, the 100 to 130 ps between gate and mean, the gate's
+setup and the 28 ps uncertainty. Each regional copy adds a load to its unit's
+enable net, which the repairs buffer. In release 1.3 the worst enable of a
+unit-level gate meets setup at SS by 80 ps (``axi_bvalid`` to the placement
+buffer's first gate) and that of a regional copy by 132 ps. The register-level gates are
+reached some 30 ps before their flops, and their enables from the ports are
+among the worst setup paths.
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps at a pitch that leaves
 signal tracks, and an M8 and M9 mesh. Bumps sit on a 50 um grid over the
@@ -572,13 +625,18 @@ The SRAM views are typical only. Their timing at the slow and fast corners
 takes a 10% derate, and figures that rest on them are estimates. The fast
 corner's hold on the macro inputs is expected to need a few thousand hold
 buffers in the channels, beyond the 50,000-cell estimate. The repair after the
-tree aims hold at 5 ps at FF and the routed repair at 10 ps, because
-sign-off's extraction read a macro write-data path 0.9 ps under the flow's
-estimate and left it at +6.3 ps with one aim of 5 ps for both.
+tree aims hold at 5 ps at FF and the routed repair at 10 ps. The routed
+repair reads sign-off's extraction, on which the flow's timer read the worst
+hold path of release 1.2 as sign-off did (+12.05 ps); the layout tool's own
+extractor had read that path 4.5 ps better. The 10 ps keep room for the top's
+flat timing, which may read a block's hold a few ps lower.
 
 Power is judged at the typical corner. Flops stay off SLVT, since an SLVT
-flop leaks a hundred times what an RVT one does and there are 21,700 of them.
+flop leaks a hundred times what an RVT one does and there are 21,800 of them.
 The clock cells are SLVT. In the typical Liberty an SLVT ICGx2 leaks 18 nW
-and an SLVT BUFx16f 51 nW, against 0.2 and 0.5 nW in RVT, so the 3,409 gates
-and 757 tree buffers of release 1.2 add about 0.08 mW against 47 mW of
-standard-cell power at full load. SLVT is held to at most 25% of cells.
+and an SLVT BUFx16f 51 nW. The 3,415 gates and 1,005 tree buffers of release
+1.3 (703 of them BUFx4f) leak at most 0.11 mW, counting every buffer at the
+BUFx16f's figure. That is 1.6% of the idle budget of 15% of 47 mW, 7.05 mW,
+and the own power check
+gives the idle and 25% load shares with the clock tree toggling. SLVT is held
+to at most 25% of cells, and release 1.3 has 4.81%.

@@ -755,3 +755,349 @@ clock picture drew them. Its scripts, like the three trials of release 1.1,
 were made on branches that are not part of this repository, so the commits
 that the sections above name cannot be checked out from it. The clock picture
 in the repository is that of the release 1.2 layout.
+
+
+Release 1.3: sign-off's extraction, clock layers and regional unit gates
+------------------------------------------------------------------------
+
+The fifth attempt at the cap used the two levers that release 1.2 left
+alone, the layers that the clock is routed on and regional copies of the
+large units' gates, and first made the flow read routed clock paths as
+sign-off does. Every run below was made with six layout threads from the
+synthesized netlist of release 1.2, which the renamed shift period in the
+constraints left unchanged. The tree stage is read on placement estimates,
+and every routed figure on sign-off's extraction, with the flow's clock
+report at SS. Setup and hold are the flow's routed report.
+
+Two extractions
+~~~~~~~~~~~~~~~
+
+Sign-off logs its extraction in its run folder. It reads the routed DEF into
+OpenROAD, sets the via resistances of the platform's layer RC on the cut
+layers (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for V6 and V7), and
+runs OpenROAD's extractor with the platform's rules file and one process
+corner. The one SPEF serves SS, FF and TT, and couplings under 0.1 fF are
+grounded. The flow extracted in the layout tool, with its own extractor, on
+the same rules file and the same via resistances. We found these differences
+on the release 1.2 layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - layout tool's extraction
+     - sign-off's extraction
+   * - capacitance of all nets (pF)
+     - 176.3
+     - 161.9
+   * - of it coupling (pF)
+     - 54.1
+     - 85.1
+   * - capacitance of the median net, against the layout tool's
+     - 1
+     - 0.88
+   * - resistance of all nets (Mohm)
+     - 39.34
+     - 40.01
+   * - latest ``clk`` sink at SS (ps)
+     - 354.3
+     - 361.0
+   * - worst hold at FF, flow's timer (ps)
+     - +16.0
+     - +12.05
+
+The layout tool offers older engines of its extractor, and none of them gave
+sign-off's figures (173.2 pF in all). OpenROAD's extractor run by the flow on
+the same DEF, with the via resistances taken from the platform's layer RC,
+gave a SPEF equal to sign-off's but for its date line. On that SPEF the
+flow's timer read the worst hold path (a placement buffer macro's
+write-data input) at +12.05 ps, which is sign-off's figure. Why sign-off read
+the five-fold trunk of release 1.2 at the minimum width's resistance was not
+examined again.
+
+The routed stages and the hand-off therefore extract with OpenROAD
+(flow/extract.tcl), and the routed hold aim went back from 16 to 10 ps: the
+remaining gap on the worst hold path is nil, and the aim keeps room for the
+top's flat timing. On a regional-gate layout (run J2 below) sign-off read
+hold at +10.5 ps, equal to the flow, and setup at +5.3 ps against the flow's
++11.9 ps, on an input path from ``axi_awready`` whose capture flop is clocked
+51 ps before the register at the mean. The flow's setup aim of 10 ps stays.
+
+Clock wire by layer
+~~~~~~~~~~~~~~~~~~~
+
+``make clock-layers`` sums the routed ``clk`` wire of a DEF by layer and
+role (flow/clock_layers.py): the trunk from the pin to the unit-level gates,
+the upper levels (every other net that drives a clock cell) and the leaf nets.
+On the release 1.2 layout, in um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - role
+     - nets
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - on M5 to M7
+   * - trunk
+     - 18
+     - 1
+     - 2
+     - 21
+     - 65
+     - 523
+     - 337
+     - 97.5%
+   * - upper levels
+     - 435
+     - 258
+     - 1,993
+     - 2,667
+     - 2,254
+     - 3,933
+     - 3,041
+     - 65.2%
+   * - leaf nets
+     - 3,691
+     - 6,892
+     - 14,273
+     - 4,645
+     - 1,286
+     - 1,014
+     - 1,366
+     - 12.4%
+
+The trunk was already on the upper layers. A third of the upper levels'
+wire lay on M2 to M4, whose resistance is 20 to 46 ohm/um against 12 to 19
+on M5 to M7. The router's clock layer range (``set_routing_layers -clock``)
+holds to M5 to M7 the clock nets that reach no register or macro clock pin,
+and leaves the leaf nets free.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - latest, tree stage (ps)
+     - first, mean, latest, routed (ps)
+     - skew SS, FF (ps)
+     - setup SS, hold FF (ps)
+   * - R0
+     - the release 1.2 flow, routed stages on sign-off's extraction, hold
+       aim 10 ps
+     - 390.0
+     - 298.0, 316.4, 361.0
+     - 37.0, 25.6
+     - +24.1, +11.2
+   * - J1a
+     - R0 with the clock layer range M5 to M7 in the tree stage and routing
+     - 402.6
+     - 330.2, 345.8, 389.0
+     - 32.6, 26.4
+     - +4.2, +10.6
+   * - J1b
+     - R0 with the range in routing only
+     - 390.0
+     - 301.0, 317.1, 358.7
+     - 31.9, 23.6
+     - +21.9, +10.9
+   * - J2
+     - R0 with regional gates: records four regions, placement buffer,
+       ingress and forwarding buffer two
+     - 388.5
+     - 289.9, 309.4, 357.3
+     - 41.2, 28.5
+     - +11.9, +10.5
+   * - J2b
+     - J2 with ingress in three regions and acknowledgment path and order in
+       two
+     - 388.6
+     - 284.3, 307.5, 363.6
+     - 53.9, 31.5
+     - +16.8, +10.4
+   * - J3
+     - J2 with the range in routing only (the release)
+     - 388.5
+     - 287.5, 306.9, 354.3
+     - 40.9, 26.9
+     - +18.0, +10.7
+   * - J4
+     - J2 with 130 um between tree cells in place of 80
+     - 425.0
+     - 310.4, 329.4, 377.9
+     - 39.6, 30.7
+     - +27.6, +11.5
+   * - J5
+     - J3 with 60 um between tree cells
+     - 419.3
+     - 314.9, 342.1, 397.4
+     - 52.4, 35.7
+     - +17.1, +11.1
+   * - J6
+     - J3 with a skew limit of 70 ps in the tree builder in place of 50
+     - 388.6
+     - 288.0, 306.6, 355.8
+     - 40.8, 28.7
+     - +23.9, +11.1
+
+On sign-off's extraction the release 1.2 tree reads 361.0 ps. The clock
+layer range alone (J1b) took 2.3 ps off the latest sink, the regional gates
+alone (J2) 3.7 ps, and both together (J3) 6.7 ps, to 354.3 ps. Given to the
+tree builder as well (J1a), the range made a tree 12.6 ps later at the tree
+stage and 28 ps later routed, so the builder keeps the signal range. With the
+range in routing the upper levels' wire on M5 to M7 rose from 56.5 to 60.9%
+and the trunk's from 98.8 to 99.1%. At global route every layer ended with
+no overflow, with M6 the fullest at 22.0% (21.7% in R0).
+
+More regions (J2b) gave more skew and a port register 30.8 ps from the mean,
+over the limit, and a later latest sink. Steps of 130 and of 60 um (J4, J5)
+both lost, so the 80 um of release 1.1 stays. A skew limit of 70 ps (J6) left
+the latest sink within 1.5 ps: the builder reported nothing to gain from
+skew on purpose, and balanced as before.
+
+How the regional gates balance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first regional attempt (release 1.1) lost because the builder padded the
+shorter unit trees back up to the slowest branch. This one does not stop the
+builder from balancing: the builder still brings every sink of ``clk`` to the
+latest within its own 50 ps. The copies are limited to the four units whose
+branches were slowest, so that the slowest branches become shorter and the
+target falls with them. In J3 every unit-level gate's latest sink lies
+between 329.6 and 354.3 ps (routed, SS, late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - sinks
+     - clock pin, late (ps)
+     - mean, latest sink (ps)
+   * - ingress
+     - 1,561
+     - 186.4
+     - 335.1, 354.3
+   * - order
+     - 1,604
+     - 219.8
+     - 337.7, 353.4
+   * - CRC
+     - 96
+     - 272.4
+     - 345.3, 353.4
+   * - records, region 4
+     - 1,454
+     - 215.7
+     - 328.9, 352.7
+   * - acknowledgment intake
+     - 25
+     - 267.8
+     - 341.6, 352.5
+   * - records, region 2
+     - 2,818
+     - 214.8
+     - 338.8, 351.4
+   * - forwarding buffer
+     - 1,904
+     - 200.3
+     - 325.8, 350.9
+   * - records, region 3
+     - 2,228
+     - 206.1
+     - 332.3, 349.8
+   * - acknowledgment path
+     - 782
+     - 175.6
+     - 330.4, 348.4
+   * - records
+     - 1,822
+     - 219.2
+     - 332.8, 348.2
+   * - placement buffer
+     - 1,372
+     - 209.2
+     - 331.3, 346.9
+   * - placement buffer, region 2
+     - 2,573
+     - 206.4
+     - 333.7, 346.8
+   * - record tick
+     - 34
+     - 248.1
+     - 334.1, 344.8
+   * - register bus
+     - 87
+     - 248.2
+     - 339.2, 343.7
+   * - ingress, region 2
+     - 1,706
+     - 206.3
+     - 327.0, 342.9
+   * - forwarding buffer, region 2
+     - 1,627
+     - 204.2
+     - 327.4, 335.0
+   * - 30 flops on ``clk``
+     - 30
+     - 
+     - 319.7, 329.6
+
+The latest sink, ``u_ingress.beat_data[64]``, has this path (routed, SS, late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - place (um)
+     - arrival at its input, output (ps)
+   * - BUFx6f at the pin
+     - 6.9, 180.1
+     - 5.1, 25.9
+   * - BUFx12f, BUFx12f, BUFx12f, 80 um steps
+     - to 166.5, 102.3
+     - 32.4 to 113.9
+   * - BUFx16f, back west
+     - 108.5, 119.9
+     - 123.1, 150.0
+   * - BUFx8
+     - 119.7, 126.1
+     - 153.3, 183.6
+   * - ingress unit gate, ICGx8DC
+     - 129.3, 129.1
+     - 186.4, 214.2
+   * - BUFx12f, BUFx6f, BUFx4f
+     - 122.5 to 101.1, 125.6 to 123.9
+     - 218.1 to 312.9
+   * - register gate, ICGx2
+     - 103.6, 127.7
+     - 314.0, 331.7
+   * - BUFx4f to the flop
+     - 104.0, 127.4
+     - 331.8, 353.2
+
+The builder's trunk takes every branch through the middle of the core,
+reached at 114 ps, and then back out to the gates. The ingress gate, 173 um
+from the pin, is thus reached at 186 ps. Below it the BUFx6f and BUFx4f stand
+within 3 um of each other and take 29 and 35 ps, which is the builder's
+balance. The cap asks some 5 ps more from every slow branch at once.
+
+Sign-off's ``equiv``, ``rtl`` and ``structure`` checks passed on the
+regional copies (run J2), and so did ``electrical``, ``parasitics`` and
+``slack``. The own static figures count 17 unit-level gates, the copies
+among them, and all 3,398 register-level gates below one.
+
+Result
+~~~~~~
+
+The attempt is counted as the fifth: built as designed, balanced, judged at
+the tree stage, at global route and on sign-off's extraction, and routed. It
+lowers the latest sink from 361.0 to 354.3 ps on sign-off's extraction and
+misses the cap by 4.3 ps. J3 goes into release 1.3, and the cap stays listed
+with this figure and cause.

@@ -233,3 +233,94 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 30,561 (sign-off's cells and macros)
      - release 1.2
+   * - release 1.2 tree, routed stages on sign-off's extraction (R0)
+     - routed and repaired
+     - +24.1
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 30,662 (flow's design area)
+     - clock tree, release 1.3
+   * - clock layer range in the tree stage and routing (J1a)
+     - routed and repaired
+     - +4.2
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 30,720 (flow's design area)
+     - clock tree, release 1.3
+   * - clock layer range in routing only (J1b)
+     - routed and repaired
+     - +21.9
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 30,652 (flow's design area)
+     - clock tree, release 1.3
+   * - regional unit gates in four units (J2)
+     - routed and repaired
+     - +11.9
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 30,775 (flow's design area)
+     - clock tree, release 1.3
+   * - the same layout, sign-off timing and logic
+     - sign-off ``equiv``, ``rtl``, ``structure``, ``electrical``,
+       ``parasitics``, ``slack`` (all PASS); ``clocks`` stopped unfinished
+     - +5.3
+     - 0
+     - +10.5
+     - n/a
+     - not run
+     - not read
+     - clock tree, release 1.3
+   * - regional unit gates in six units (J2b)
+     - routed and repaired
+     - +16.8
+     - 0
+     - +10.4
+     - 0
+     - 0
+     - 30,725 (flow's design area)
+     - clock tree, release 1.3
+   * - regional gates and the layer range in routing (J3, the release flow)
+     - routed and repaired
+     - +18.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 30,701 (flow's design area)
+     - clock tree, release 1.3
+   * - J2 with 130 um between tree cells (J4)
+     - routed and repaired
+     - +27.6
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 30,769 (flow's design area)
+     - clock tree, release 1.3
+   * - J3 with 60 um between tree cells (J5)
+     - routed and repaired
+     - +17.1
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - not read
+     - clock tree, release 1.3
+   * - J3 with a tree skew limit of 70 ps (J6)
+     - routed and repaired
+     - +23.9
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 30,627 (flow's design area)
+     - clock tree, release 1.3

@@ -163,17 +163,17 @@ every macro figure below is an estimate.
      - macros
      - from
    * - full load (``workload`` run, 4 KB writes back to back)
-     - 47.48 mW in the traffic window; 36.04 mW over the whole run
-     - 25.39 mW from their Liberty views in the traffic window; 46.45 mW at
+     - 46.74 mW in the traffic window; 35.99 mW over the whole run
+     - 25.39 mW from their Liberty views in the traffic window; 46.46 mW at
        the specification's per-macro figures over the whole run
-     - own power check; sign-off ``power`` (82.49 mW in all)
+     - own power check; sign-off ``power`` (82.45 mW in all)
    * - 25% load (``load25`` run)
-     - 13.03 mW, 27.4% of full load
+     - 12.92 mW, 27.6% of full load
      - 8.01 mW from their Liberty views
      - own power check
    * - idle (``idle`` run, chains enabled, no traffic)
-     - 0.94 mW, 2.0% of full load
-     - 1.55 mW, 1.29 mW of it leakage; no macro is enabled
+     - 1.04 mW, 2.2% of full load
+     - 1.55 mW; no macro is enabled
      - own power check
 
 The own check (``make power``) runs each load twice on the final netlist,
@@ -183,9 +183,9 @@ counts the whole ``workload`` run, set-up included, and its mean is lower
 than the traffic window's. The power limits of the specification are judged
 on standard cells only. The IR
 analysis takes the sign-off figure at 1.25 times. The figures are those of
-the layout of release 1.2, from the release build of commit b5dda5c and its
-own checks, where every load annotated all 113,631 driver pins of the
-netlist (the release 1.2 record).
+the layout of release 1.3, from the release build of commit 3faefdb and its
+own checks, where every load annotated all 112,207 driver pins of the
+netlist (the release 1.3 record).
 
 Power grid and bumps
 --------------------
@@ -202,10 +202,10 @@ full-load power is shared with the chip's grid above the bumps.
    :width: 640
 
 The IR map is drawn by ``make ir-map`` from the sign-off ``ir`` check of the
-release build of commit b5dda5c: VDD on the left, VSS on the right, the worst
-pin of each 2 um bin coloured on a scale of 0 to 20 mV, grey where a bin has
-no pins, the macros as grey blocks. The worst drop is 15.08 mV on VDD and
-12.57 mV on VSS, 2.15% and 1.80% of the 0.7 V at which the analysis solves, with the
+release build of commit 3faefdb: VDD on the left, VSS on the right, the worst
+pin of each 2 um bin coloured on a scale of 0 to 12.5 mV, grey where a bin has
+no pins, the macros as grey blocks. The worst drop is 11.76 mV on VDD and
+12.48 mV on VSS, 1.68% and 1.78% of the 0.7 V at which the analysis solves, with the
 macros' power taken from their Liberty views (an estimate). The chip's own
 drop from its bumps to the block's M9 straps comes on top.
 
@@ -273,9 +273,9 @@ is written.
 The standalone constraints need no helper script. Port delays count from the
 edge at the clock port. Each file gives the registers' mean arrival at its
 corner and the early and late arrival of the register nearest that mean, and
-the delays include them. In the views of release 1.2 these are 316.3 ps
-(290.9 early, 341.8 late) on ``clk`` and 91.8 ps on ``apb_clk`` at SS, and
-203.2 ps on ``clk`` and 54.9 ps on ``apb_clk`` at FF.
+the delays include them. In the views of release 1.3 these are 306.9 ps
+(280.9 early, 332.9 late) on ``clk`` and 113.9 ps on ``apb_clk`` at SS, and
+200.7 ps on ``clk`` and 65.4 ps on ``apb_clk`` at FF.
 
 The model does not carry the bound on ``rst_n`` and ``apb_rst_n``, which is
 one core period from the pin with the clock latency ignored. It turns that

@@ -324,3 +324,31 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 30,627 (flow's design area)
      - clock tree, release 1.3
+   * - release 1.3 layout, sign-off record run (commit b462e10's layout)
+     - sign-off ``--only`` nine checks with ``--record`` (PARTIAL, 9 passed)
+     - +18.1
+     - 0
+     - +10.7
+     - n/a
+     - not run
+     - 30,473 (sign-off's cells and macros)
+     - release 1.3
+   * - release 1.3, release build of commit 3faefdb
+     - ``make signoff`` from a clean checkout with ``--release`` (SIGNOFF
+       PASS, 30 passed)
+     - +18.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 30,473 (sign-off's cells and macros)
+     - release 1.3
+   * - release 1.3, release run on the same build
+     - sign-off ``--release`` (SIGNOFF PASS, 30 passed)
+     - +18.1
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 30,473 (sign-off's cells and macros)
+     - release 1.3

@@ -214,6 +214,13 @@ The clock wire by layer of this layout
 (``make clock-layers``) is that of run J3 in the clock tree record: the trunk
 99.1% on M5 to M7, the upper levels 60.9% and the leaf nets 12.2%.
 
+Test command
+~~~~~~~~~~~~
+
+``bash .ci/run`` in a fresh clone of commit b462e10 with an empty HOME passed
+7 of 7 steps in 815 s, and in a fresh clone of commit 552bff9, which adds
+records only, 7 of 7 in 653 s.
+
 Against release 1.2
 -------------------
 

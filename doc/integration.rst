@@ -58,6 +58,10 @@ Resets
 - ``rst_n`` and ``apb_rst_n`` are asynchronous inputs, synchronised inside.
   Their minimum lengths are in the interface specification (4 ``clk``
   cycles, 4 ``apb_clk`` cycles, and 40 ns together for a full reset).
+- The two resets overlap only for a full reset. An overlap that any ``clk``
+  edge samples acts as one, and the reset wires may differ by up to one
+  ``clk`` period, so one reset must be released at least two ``clk`` cycles
+  before the other is asserted.
 - Both must be asserted together once after power-up. A core reset alone
   keeps the AXI4 write master in protocol, so the host fabric need not be
   reset with it; a full reset cuts the write master, so the fabric must be

@@ -283,7 +283,8 @@ Any other header discards its frame: no record, no local write, no forward.
 The discarded counter of its chain is incremented, or the global
 ``BAD_CHAIN`` counter when the chain number is out of range. Beats of a
 discarded frame are dropped up to and including the beat with ``tlast``, or
-up to the next start of frame, whichever comes first.
+up to the next start of frame, whichever comes first. A beat without start of
+frame outside a frame is dropped.
 
 Free records, buffer room and the local write queue are flow control: while
 any of them is short, ``rx_tready`` falls and the beat waits. They are never
@@ -300,7 +301,8 @@ and never wait for AWREADY.
 The frame is forwarded cut-through: a beat can leave on ``fwd_`` before the
 frame's later beats have arrived.
 
-The record of an accepted frame waits for all its write responses and, unless
+The record of an accepted frame keeps the tail flag that its chain had when
+the header was accepted. It waits for all its write responses and, unless
 the chain is a tail or the frame is corrupt, for the successor's
 acknowledgment. It then retires:
 
@@ -326,7 +328,8 @@ A frame is corrupt when any of these holds:
   (truncation).
 
 A corrupt frame is still forwarded and written, and its last forwarded beat
-carries ``fwd_tuser[1]`` (poison) with ``fwd_tlast``. The chain stops at once,
+carries ``fwd_tuser[1]`` (poison) with ``fwd_tlast``. No other forwarded beat
+carries poison. The chain stops at once,
 so the next header of the chain is discarded even when it follows back to back.
 The record retires after its local write with status digest error, and no
 acknowledgment goes upstream. The chain's digest-error counter is incremented.
@@ -372,7 +375,8 @@ record waits for the first gap.
 
 A stop for a write error or a timeout lands when the record retires, so
 headers of the chain accepted before then stand. A corrupt frame that also
-gets a write error completes with status digest error. With ``TICK_PERIOD`` at
+gets a write error completes with status digest error and does not stop its
+chain again at retirement, so the stop cause stays 1. With ``TICK_PERIOD`` at
 0 a record whose acknowledgment never comes keeps its share for ever, so once
 the chain's share is used up its next header holds every chain's traffic.
 
@@ -393,10 +397,11 @@ corrupt frame, or one from before a core reset) is dropped and counted in
 ``STALE_ACKS``.
 
 A record's generation advances when it is freed, so a record's generation
-repeats only after 256 reuses of that record. Records are allocated round robin
-from the last allocation, which makes that 65,536 allocations while every
-record is in use in turn. With few records free, as when one chain's share is
-full, one index can be reused every few frames. The generation check then
+repeats only after 256 reuses of that record. Each allocation also chooses the
+next record, the first after it that is free at that time, so a record freed
+later waits for the next round. A generation therefore repeats after 65,536
+allocations while every record is in use in turn. With few records free, as
+when one chain's share is full, one index can be reused every few frames. The generation check then
 drops an acknowledgment older than the record's last reuse, but not one exactly
 256 reuses old. The successor must therefore send each acknowledgment once,
 and the epoch covers acknowledgments from before a core reset.
@@ -418,14 +423,17 @@ its drain, ``axi_bready`` and ``ack_in_tready`` are equal, and:
   between the ports and the picker at a time;
 - while the ack-out and completion queues have room, they rise again only
   once every record made ready by an earlier transfer has been taken by the
-  second picker stage; with ``ack_out_tready`` and ``cpl_tready`` high this
-  is no later than the fifth cycle after a take;
+  second picker stage and fewer than two record allocations wait to be
+  written to the record macros; with ``ack_out_tready`` and ``cpl_tready``
+  high the first is no later than the fifth cycle after a take, and the
+  second can hold the readies low, without a take, for up to eight cycles
+  after the first is met;
 - while ``ack_out_tready`` or ``cpl_tready`` keeps those queues full, they
   rise again on the fourth cycle after a take, whatever waits in the picker.
 
-The ack-out queue holds three entries and the completion queue four. The last
-rule keeps acknowledgment intake independent of ``ack_out``. Two
-nodes that replicate to each other would otherwise each hold the other's
+The ack-out queue holds three entries and the completion queue four, each
+counting its port register. The last rule keeps acknowledgment intake
+independent of ``ack_out``. Two nodes that replicate to each other would otherwise each hold the other's
 acknowledgments behind their own ``ack_out`` for ever.
 
 Each port thus takes at most one transfer every four cycles, and a transfer
@@ -447,7 +455,10 @@ Record shares
 
 Each chain has a share of the 256 records, set in its ``QUOTA`` register
 (reset value 0). A header of a chain that already holds its share waits, with
-``rx_tready`` low, until one of the chain's records is freed. Software keeps
+``rx_tready`` low, until one of the chain's records is freed. Only a header
+that would be accepted waits. One that is to be discarded (stopped or disabled
+chain, wrong sequence, bad fields) is discarded at once, whatever its chain
+holds. Software keeps
 the shares within 256 in total, and writes a chain's share before it enables
 the chain, because a header waiting for a share of 0 holds every chain's
 traffic behind it.
@@ -482,7 +493,8 @@ Where requests meet
    * - write to a chain's ``CTRL`` setting ``enable`` or ``active`` after a
        core or full reset, before any write to ``EPOCH``
      - ends with PSLVERR and has no effect
-   * - write to ``EPOCH`` while any record is allocated
+   * - write to ``EPOCH`` with ``apb_pstrb`` bit 0 set while any record is
+       allocated
      - ends with PSLVERR and has no effect
    * - acknowledgment for a record in the cycle it retires or is freed
      - dropped and counted as stale
@@ -514,8 +526,8 @@ Where requests meet
    * - acknowledgment for a record that has timed out or been picked for
        retirement
      - dropped and counted as stale
-   * - acknowledgment for a record with a write error that still owes a
-       response
+   * - acknowledgment for a record with a write error, up to the cycle the
+       record is picked for retirement (also after its last response is in)
      - taken; the record retires with status write error and no
        acknowledgment upstream
    * - chain stop (error or timeout) and an acceptance of the same chain in
@@ -559,16 +571,19 @@ Both resets must be applied together once after power-up.
 
 Core reset (``rst_n`` alone):
 
-- From the third ``clk`` edge after ``rst_n`` falls, every stream port holds
-  valid and ready low (``rx_tready``, ``ack_in_tready``, ``fwd_tvalid``,
-  ``ack_out_tvalid``, ``cpl_tvalid``). A stream transfer is never taken in the
-  cycle the core enters reset. A forwarded frame cut off by the reset is ended
+- Every stream port's valid and ready (``rx_tready``, ``ack_in_tready``,
+  ``fwd_tvalid``, ``ack_out_tvalid``, ``cpl_tvalid``) fall just after the
+  third ``clk`` edge after ``rst_n`` falls, so a transfer on that edge is
+  still taken, and stay low. A stream transfer is never taken in the cycle
+  the core enters reset. A forwarded frame cut off by the reset is ended
   by the successor's start-of-frame rule.
-- The AXI4 write master is not cut. A drain finishes it: an AW or W beat
-  already offered is held unchanged until accepted, every W beat not yet
-  offered of an offered or accepted AW goes out with WSTRB zero and data zero,
-  AWs not yet offered are dropped, and
-  ``axi_bready`` stays high until every outstanding response is in.
+- The AXI4 write master is not cut. A drain finishes it. AWs and W beats
+  first offered up to the fourth ``clk`` edge after ``rst_n`` falls (the edge
+  at which the core enters reset) are real and are held unchanged until
+  accepted. From the fifth edge no AW is offered, and every W beat not yet
+  offered of an offered or accepted AW goes out with WSTRB zero and data zero.
+  ``axi_bready`` stays high until every outstanding response is in, and
+  until the core leaves reset.
 - The core stays in reset until ``rst_n`` is high and the drain is done. All
   records, chain contexts, counters and registers on ``clk`` but the epoch
   return to their reset values.
@@ -589,7 +604,10 @@ Full reset (both): everything starts from its reset state, the drain and the
 epoch (0) included. Leaving a full reset does not advance the epoch, so
 ``STATUS`` reads 0x00010000 after it. An AXI4 transfer in progress is cut, so
 the host fabric must be reset with the block, and ``axi_bready`` is low from
-the eighth ``clk`` edge after both resets are low until the full reset ends. The epoch and the generations
+the eighth ``clk`` edge after both resets are low until the full reset ends.
+The full reset ends three ``clk`` edges after the first of the two reset pins
+rises. ``axi_bready`` is high from then, as in a core reset, while the core
+may still be in reset. The epoch and the generations
 start again from 0, while the successor, a node across the network, is
 normally not reset and may still send acknowledgments for frames from before
 the reset. The unit therefore refuses to enable a chain after any core or full
@@ -602,8 +620,10 @@ every acknowledgment from before the reset carries another epoch and is
 dropped as stale. After a power-up, when no earlier epoch is known, software
 takes the epoch from a boot counter kept elsewhere, or waits until no
 acknowledgment from the node's earlier life can still arrive. The two resets
-may overlap only for a full reset: any overlap longer than three ``clk``
-cycles can act as one.
+may overlap only for a full reset. An overlap that any ``clk`` edge samples
+acts as a full reset. Because the reset wires may differ by up to one ``clk``
+period, one reset must be released at least two ``clk`` cycles before the
+other is asserted.
 
 An access is accepted from the first cycle after each reset ends. The stream
 readies rise within six ``clk`` edges of ``rst_n`` rising when no drain is
@@ -616,9 +636,11 @@ Registers
 
 The registers are 32 bits wide and live on ``clk``. An APB access crosses to
 ``clk`` by a request and acknowledge handshake and takes about five
-``apb_clk`` cycles. Writes honour ``apb_pstrb``, and a write to ``CTRL`` or ``EPOCH`` without bit 0 set ends normally and changes nothing in byte 0. An access to an address not
-in the map ends with PSLVERR and has no effect. Counters are 32 bits, wrap,
-and are cleared by the core reset. A read-only field ignores writes.
+``apb_clk`` cycles. Writes honour ``apb_pstrb``, and a write to ``CTRL`` or
+``EPOCH`` without bit 0 set ends normally and changes nothing in byte 0. An
+access to an address not in the map ends with PSLVERR and has no effect.
+Counters are 32 bits, wrap, and are cleared by the core reset. A read-only
+field ignores writes, and bits that no field names read 0 and ignore writes.
 
 .. list-table:: Global registers
    :header-rows: 1
@@ -674,9 +696,9 @@ and are cleared by the core reset. A read-only field ignores writes.
      - RW
      - 0
      - bits 7:0 epoch; a write with ``apb_pstrb`` bit 0 set sets the epoch
-       and the written mark (STATUS bit 17); a write while any record is
-       allocated ends with PSLVERR and has no effect; reads the current epoch,
-       bits 31:8 read 0
+       and the written mark (STATUS bit 17); such a write while any record is
+       allocated ends with PSLVERR and has no effect, while a write without
+       that bit always ends normally; reads the current epoch
 
 Chain ``c`` (0 to ``CHAIN_COUNT`` - 1) has eight registers at
 ``0x100 + 0x20 * c`` and a share register at ``0x600 + 4 * c``.
@@ -743,7 +765,11 @@ that.
 
 Forward latency is counted from the ``rx_`` handshake edge of a beat (E0) to
 the ``fwd_`` handshake edge of the same beat with ``fwd_tready`` high. It is
-at most 10 cycles.
+at most 10 cycles. The bound does not hold for a beat taken behind pad beats,
+nor for a header that waits for a record or its share and the beats taken
+behind it, because these are taken before the unit can know. A held pipeline
+holds a header before stage 3, so its order check runs when it reaches stage
+3, however long after its handshake.
 
 .. list-table:: Forward path, beat at E0 with the input flowing
    :header-rows: 1

@@ -59,17 +59,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=lengths",
+      "+test=lengths,boundary",
       "+test=stalls",
       "+test=responses",
-      "+test=boundary",
       "+test=core_reset",
       "+test=errors",
       "+test=apb",
-      "+test=idle",
-      "+test=load25",
+      "+test=idle,load25",
       "+test=ordering",
-      "+test=relay"
+      "+test=relay",
+      "+test=discard_stall,room,expected_race",
+      "+test=drain_count,stale_edge,epoch_reset,epoch_race"
     ]
   },
   "spec": "doc/interface.rst",

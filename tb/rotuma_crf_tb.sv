@@ -284,6 +284,10 @@ module rotuma_crf_tb;
 
   // measurements
   int          max_forward_latency;
+  int          late_forward_beats;   // beats taken from late_since on and forwarded more than 10 cycles later
+  int          late_worst;
+  longint      late_since;
+  int          rx_stall_cycles;      // cycles with a beat offered and rx_tready low
   int          max_ack_latency;
   int          max_relay_any;
   int          relays_bound;
@@ -311,6 +315,10 @@ module rotuma_crf_tb;
   longint      reset_edge;
   bit          core_flushed;
   int          core_exits;
+
+  always @(posedge clk)
+    if (checks_on && rx_tvalid && rx_tready !== 1'b1)
+      rx_stall_cycles++;
 
   // HANDSHAKE FLAGS FOR THE DRIVERS
   bit rx_hs, ackin_hs, b_hs;
@@ -1278,6 +1286,11 @@ module rotuma_crf_tb;
       latency = int'(cycle - from);
       if (latency > max_forward_latency)
         max_forward_latency = latency;
+      if (latency > 10 && from >= late_since) begin
+        late_forward_beats++;
+        if (latency > late_worst)
+          late_worst = latency;
+      end
       if (bound_forward_latency && latency > 10) begin
         $sformat(text, "beat %0d of chain %0d seq %0d forwarded %0d cycles after it was taken", beat, f.chain, f.seq, latency);
         fail(text);
@@ -3529,14 +3542,856 @@ module rotuma_crf_tb;
   endtask
 
 
-  // MAIN
-  initial begin
-    if (!$value$plusargs("test=%s", test_name))
-      test_name = "workload";
+  // CASE FAILURES
+  // A sweep reports its first few failing cases in full and counts the rest.
+  int case_failures;
+  int case_messages;
+  bit case_failed;
+  localparam int CASES_SHOWN = 2;
+
+  function automatic void case_begin();
+    case_failed = 1'b0;
+  endfunction
+
+  function automatic void case_fail(string text);
+    if (!case_failed)
+      case_failures++;
+    case_failed = 1'b1;
+    case_messages++;
+    if (case_messages <= CASES_SHOWN)
+      fail(text);
+    else
+      $display("  also: %s", text);
+  endfunction
+
+  function automatic void case_summary(string name, int cases);
+    if (case_messages > CASES_SHOWN)
+      fail($sformatf("%s: %0d of %0d cases failed", name, case_failures, cases));
+    else
+      $display("%s: %0d of %0d cases failed", name, case_failures, cases);
+  endfunction
+
+  // One of two string literals is picked by statements, because ?: pads the
+  // shorter one with spaces in the Verilator build.
+  function automatic string pick(bit first, string if_first, string otherwise);
+    if (first)
+      return if_first;
+    return otherwise;
+  endfunction
+
+  // Returns in the first clk cycle after an APB access has begun.
+  task automatic wait_apb_start();
+    wait (apb_psel === 1'b1);
+    tick();
+  endtask
+
+  realtime clk_edge_time;
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  // Returns on an apb_clk edge whose successor, where an access started now
+  // begins, falls within a tenth of a clk period after the given phase. The
+  // crossing to clk then takes the same number of cycles in every case, so a
+  // sweep in whole cycles misses no cycle of a race.
+  task automatic apb_phase(real phase);
+    real next;
+    forever begin
+      @(posedge apb_clk);
+      next = ($realtime + 10.0 - clk_edge_time) / clk_period;
+      next = next - $floor(next);
+      if (next >= phase && next < phase + 0.1)
+        break;
+    end
+  endtask
+
+  // Offers one write response outside the fabric model. A null burst makes
+  // it a stray.
+  task automatic offer_response(bit [7:0] id, tb_burst burst);
+    int waited;
+    if (burst != null)
+      commit_burst(burst);
+    axi_bid = id;
+    axi_bresp = (burst == null) ? 2'd0 : burst.response;
+    axi_bvalid = 1'b1;
+    b_current = burst;
+    b_current_stray = burst == null;
+    waited = 0;
+    do begin
+      tick();
+      waited++;
+    end while (!b_hs && waited < 400);
+    if (!b_hs)
+      fail($sformatf("write response with BID %h never taken", id));
+  endtask
+
+  // The block judged the header against a value the model had not yet
+  // applied and discarded it, so the frame leaves the model as a discard.
+  function automatic void model_withdraw(tb_frame f);
+    for (int i = fwd_expect_frame.size() - 1; i >= 0; i--)
+      if (fwd_expect_frame[i] == f) begin
+        fwd_expect_frame.delete(i);
+        fwd_expect_beat.delete(i);
+      end
+    for (int i = aw_expect[f.chain].size() - 1; i >= 0; i--)
+      if (aw_expect[f.chain][i].frame == f)
+        aw_expect[f.chain].delete(i);
+    for (int i = chain_live[f.chain].size() - 1; i >= 0; i--)
+      if (chain_live[f.chain][i] == f)
+        chain_live[f.chain].delete(i);
+    live.delete({8'(f.chain), f.seq});
+    mark_unsure(f);
+    f.dead = 1'b1;
+    ch_accepted[f.chain]--;
+    ch_discarded[f.chain]++;
+  endfunction
+
+  // DISCARDED FRAMES THAT END EARLY
+  // Every discard reason, with the frame cut by an early tlast or by the next
+  // start of frame. A good chain 0 frame follows at once.
+  task automatic test_discard_stall();
+    string reasons[8];
+    int chains[8];
+    int kinds[8];
+    bit [47:0] offsets[8];
+    int received[3];
+    int field_length;
+    int cases;
+    string form;
+
+    reasons = '{"sequence", "stopped chain", "disabled chain", "bad offset", "address overflow",
+                "chain out of range", "version", "opcode"};
+    chains = '{1, 2, 3, 1, 4, CHAIN_COUNT + 3, 1, 1};
+    kinds = '{K_SEQ, K_GOOD, K_GOOD, K_ALIGN, K_GOOD, K_GOOD, K_VERSION, K_OPCODE};
+    offsets = '{48'h0, 48'h0, 48'h0, 48'h0, 48'hFC0, 48'h0, 48'h0, 48'h0};
+    received = '{0, 1, 3};
+
+    configure_chain(0, 1'b0, 64);
+    configure_chain(1, 1'b0, 8);
+    configure_chain(2, 1'b0, 8);
+    reg_write(chain_reg(2, CH_CTRL), 32'h1);
+    configure_chain(3, 1'b0, 8);
+    reg_write(chain_reg(3, CH_CTRL), 32'h4);
+    configure_chain(4, 1'b0, 8, 48'hFFFF_FFFF_F000);
+    tick(20);
+
+    case_failures = 0;
+    case_messages = 0;
+    cases = 0;
+    foreach (reasons[r])
+      for (int truncated = 0; truncated < 2; truncated++)
+        foreach (received[n]) begin
+          form = pick(truncated, "start of frame", "early tlast");
+          field_length = (n == 2) ? urange(received[n] + 8, 64) : 30;
+          case_begin();
+          reset_measures();
+          rx_stall_cycles = 0;
+          void'(send(chains[r], received[n], offsets[r], kinds[r], 0, 1'b0, field_length));
+          if (truncated)
+            rx_queue[$].last = 1'b0;
+          void'(send(0, 4, random_offset(64)));
+          wait_rx_empty();
+          wait_quiet();
+          cases++;
+          if (rx_stall_cycles > 2)
+            case_fail($sformatf("discard stall: %s discard with length %0d cut by %s after %0d beats: rx_tready low for %0d cycles with a beat offered",
+                                reasons[r], field_length, form, received[n], rx_stall_cycles));
+          if (max_forward_latency > 10)
+            case_fail($sformatf("discard stall: %s discard with length %0d cut by %s after %0d beats: next frame forwarded up to %0d cycles after its rx_ handshake",
+                                reasons[r], field_length, form, received[n], max_forward_latency));
+        end
+    case_summary("discard stall", cases);
+    check_counters(5);
+    check_image();
+  endtask
+
+  // RESPONSES THAT BELONG TO NO BURST
+  // Case A: strays taken while two responses are owed, then a core reset.
+  // The core must stay in reset until both owed responses are in.
+  task automatic drain_with_strays(bit [7:0] first_id, bit [7:0] second_id);
+    int waited;
+    int edges;
+    bit left;
+
+    case_begin();
+    configure_chain(0, 1'b0, 8, 48'h0000_4000_0000);
+    tick(20);
+    b_hold = 1'b1;
+    void'(send(0, 2, 48'h0000));
+    void'(send(0, 2, 48'h0400));
+    waited = 0;
+    while (!(b_done_total == 2 && w_pending.size() == 0 && outstanding_bursts == 2) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 2000)
+      fail("drain: the two bursts were not written");
+    tick(40);
+    offer_response(first_id, null);
+    tick(8);
+    offer_response(second_id, null);
+    reg_expect(REG_STRAY, stray_count, "STRAY_RESPONSES after two strays");
+
+    rst_n = 1'b0;
+    tick(6);
+    rst_n = 1'b1;
+    left = 1'b0;
+    for (edges = 1; edges <= 200; edges++) begin
+      tick();
+      if (axi_bready !== 1'b1) begin
+        fail($sformatf("drain: axi_bready %b %0d edges after rst_n rose with two responses owed", axi_bready, edges));
+        break;
+      end
+      if (rx_tready === 1'b1 || ack_in_tready === 1'b1) begin
+        left = 1'b1;
+        break;
+      end
+    end
+    if (!left) begin
+      b_hold = 1'b0;
+      wait_core_running();
+      configure_chain(0, 1'b0, 8);
+      void'(send(0, 2, random_offset(64)));
+      wait_rx_empty();
+      wait_quiet();
+      check_counters(1);
+      return;
+    end
+
+    case_fail($sformatf("drain: core left reset %0d edges after rst_n rose with both write responses owed (strays with BID %h and %h taken as owed)",
+                        edges, first_id, second_id));
+    tick(4);
+    b_hold = 1'b0;
+  endtask
+
+  // Case B: a response taken before its AW is accepted. Nothing is owed
+  // once the AW goes, so a core reset has no drain to wait for.
+  task automatic drain_after_early_response(bit tail);
+    tb_burst burst;
+    bit [63:0] tag;
+    int waited;
+    int edges;
+
+    case_begin();
+    configure_chain(0, tail, 8, 48'h0000_4000_0000);
+    tick(20);
+    awready_pct = 0;
+    b_hold = 1'b1;
+    tag = send(0, 2, 48'h0000);
+    waited = 0;
+    while (b_done[0].size() == 0 && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (b_done[0].size() == 0 || axi_awvalid !== 1'b1 || b_done[0][0].aw_done) begin
+      fail("drain: W burst not complete with its AW waiting");
+      awready_pct = 100;
+      b_hold = 1'b0;
+      return;
+    end
+    burst = b_done[0].pop_front();
+    b_done_total--;
+    offer_response(8'd0, burst);
+    wait_frame_done(tag, 2000);
+    tick(20);
+    awready_pct = 100;
+    waited = 0;
+    while ((outstanding_bursts != 0 || axi_awvalid === 1'b1) && waited < 200) begin
+      tick();
+      waited++;
+    end
+    b_hold = 1'b0;
+    tick(10);
+
+    rst_n = 1'b0;
+    tick(6);
+    rst_n = 1'b1;
+    for (edges = 1; edges <= 60; edges++) begin
+      tick();
+      if (rx_tready === 1'b1 && ack_in_tready === 1'b1)
+        break;
+    end
+    if (edges > 6)
+      case_fail($sformatf("drain: %s chain, response before its AW: stream readies %s %0d edges after rst_n rose with nothing owed (axi_bready %b)",
+                          pick(tail, "tail", "forwarding"), pick(edges > 60, "still low", "rose"), (edges > 60) ? 60 : edges, axi_bready));
+    if (edges > 60)
+      return;
+    wait_core_running();
+    configure_chain(0, tail, 8);
+    void'(send(0, 2, random_offset(64)));
+    wait_rx_empty();
+    wait_quiet();
+    check_counters(1);
+  endtask
+
+  task automatic test_drain_count();
+    int edges;
+
+    // a core reset with nothing owed
+    configure_chain(0, 1'b0, 8);
+    void'(send(0, 2, random_offset(64)));
+    wait_rx_empty();
+    wait_quiet();
+    rst_n = 1'b0;
+    tick(6);
+    rst_n = 1'b1;
+    for (edges = 1; edges <= 60; edges++) begin
+      tick();
+      if (rx_tready === 1'b1 && ack_in_tready === 1'b1)
+        break;
+    end
+    $display("drain: stream readies rose %0d edges after rst_n with nothing owed", edges);
+    if (edges > 6)
+      fail($sformatf("drain: stream readies rose %0d edges after rst_n with nothing owed", edges));
+    wait_core_running();
+
+    case_failures = 0;
+    case_messages = 0;
+    drain_with_strays(8'hF0, 8'h9C);
+    start_run();
+    drain_with_strays(8'(CHAIN_COUNT - 1), 8'(CHAIN_COUNT - 2));
+    start_run();
+    drain_after_early_response(1'b1);
+    start_run();
+    drain_after_early_response(1'b0);
+    case_summary("drain", 4);
+  endtask
+
+  // BEATS TAKEN WHILE THE LOCAL WRITE IS HELD
+  // Frames at line rate against AW and W stalls. Long stalls meet 64-beat
+  // frames with the placement buffer empty. Short ones meet 8-beat frames
+  // once an earlier stall has filled the placement buffer (W) or the local
+  // write queue (AW), and only beats taken after that stall ended are judged.
+  // The queue empties within a few cycles of AWREADY rising, so the short AW
+  // stall follows two cycles later. There are no pad beats and no record or
+  // share waits, so every judged beat must leave within 10 cycles.
+  task automatic hold_port(bit on_w, int cycles);
+    if (on_w)
+      wready_pct = 0;
+    else
+      awready_pct = 0;
+    tick(cycles);
+    awready_pct = 100;
+    wready_pct = 100;
+  endtask
+
+  task automatic room_case(bit on_w, int stall, bit filled);
+    int waited;
+    string text;
+
+    case_begin();
+    reset_measures();
+    late_forward_beats = 0;
+    late_worst = 0;
+    late_since = 0;
+    if (filled)
+      for (int k = 0; k < 80; k++)
+        void'(send(0, 8, random_offset(64)));
+    else
+      for (int k = 0; k < 6; k++)
+        void'(send(0, 64, 48'(k * 4096)));
+    waited = 0;
+    while (rx_beats_counted == 0 && waited < 200) begin
+      tick();
+      waited++;
+    end
+    if (filled) begin
+      late_since = longint'(1) << 62;
+      hold_port(on_w, 300);
+      late_since = cycle;
+      tick(on_w ? 20 : 2);
+    end
+    hold_port(on_w, stall);
+    wait_rx_empty();
+    wait_quiet();
+    late_since = 0;
+    text = $sformatf("%s low for %0d cycles", pick(on_w, "WREADY", "AWREADY"), stall);
+    if (filled)
+      text = {text, pick(on_w, " with the placement buffer full", " with the local write queue full")};
+    if (late_forward_beats > 0)
+      case_fail($sformatf("room: %s: %0d beats forwarded more than 10 cycles after their rx_ handshake (worst %0d)",
+                          text, late_forward_beats, late_worst));
+    else
+      $display("room: %s: no judged beat late", text);
+  endtask
+
+  task automatic test_room();
+    int long_stalls[5];
+    int short_stalls[5];
+    int cases;
+
+    long_stalls = '{600, 240, 200, 160, 130};
+    short_stalls = '{60, 30, 20, 12, 6};
+    configure_chain(0, 1'b0, 128);
+    tick(20);
+    case_failures = 0;
+    case_messages = 0;
+    cases = 0;
+    for (int on_w = 0; on_w < 2; on_w++) begin
+      foreach (long_stalls[i]) begin
+        room_case(on_w, long_stalls[i], 1'b0);
+        cases++;
+      end
+      foreach (short_stalls[i]) begin
+        room_case(on_w, short_stalls[i], 1'b1);
+        cases++;
+      end
+    end
+    case_summary("room", cases);
+    check_counters(1);
+    check_image();
+  endtask
+
+  // ACKNOWLEDGMENT ACROSS THE FOURTH TICK
+  // Every write response is taken at the same tick phase, so the fourth tick
+  // falls at one fixed distance from it, and the acknowledgment is moved one
+  // cycle at a time across that distance.
+  task automatic test_stale_edge();
+    int period;
+    int chain;
+    int cases;
+    int waited;
+    longint response;
+    longint taken;
+    bit [31:0] stale_before;
+    bit [31:0] stale_after;
+    bit [63:0] tag;
+    tb_frame f;
+    string outcomes;
+    bit saw_taken;
+    bit saw_timeout;
+
+    period = 8;
+    reg_write(REG_TICK_PERIOD, 32'(period));
+    for (int c = 0; c < 4; c++)
+      configure_chain(c, 1'b0, 8);
+    tick(20);
+    case_failures = 0;
+    case_messages = 0;
+    cases = 0;
+    outcomes = "";
+    saw_taken = 1'b0;
+    saw_timeout = 1'b0;
+    for (int distance = 3 * period - 3; distance <= 4 * period + 3; distance++) begin
+      chain = cases % 4;
+      case_begin();
+      if (!ch_active[chain])
+        restart_chain(chain);
+      reg_read(REG_STALE_ACKS, stale_before);
+      b_hold = 1'b1;
+      tag = send(chain, 1, random_offset(64));
+      plan_drop_ack[tag] = 1'b1;
+      waited = 0;
+      while (!(b_done[chain].size() > 0 && b_done[chain][0].aw_done && b_done[chain][0].due_cycle < cycle) && waited < 2000) begin
+        tick();
+        waited++;
+      end
+
+      // response at a fixed tick phase
+      while ((cycle + 1) % period != 0)
+        tick();
+      b_hold = 1'b0;
+      tick();
+      b_hold = 1'b1;
+      waited = 0;
+      while (!b_hs && waited < 100) begin
+        tick();
+        waited++;
+      end
+      f = frame_of(tag);
+      if (f == null || f.bursts_done != f.bursts) begin
+        fail($sformatf("stale edge: write response of chain %0d not taken", chain));
+        b_hold = 1'b0;
+        continue;
+      end
+      response = f.last_response_cycle;
+      if (response % period != 0)
+        $display("stale edge: response taken at tick phase %0d, not 0", response % period);
+
+      // acknowledgment taken at the response plus the distance
+      while (cycle < response + distance - 1)
+        tick();
+      succ_tag.push_back(f.our_tag);
+      succ_due.push_back(cycle);
+      succ_frame.push_back(null);
+      succ_wait_b.push_back(1'b0);
+      taken = -1;
+      waited = 0;
+      while (taken < 0 && waited < 100) begin
+        tick();
+        waited++;
+        if (ackin_hs)
+          taken = cycle;
+      end
+      b_hold = 1'b0;
+      wait_frame_done(tag, 2000);
+      tick(10);
+      reg_read(REG_STALE_ACKS, stale_after);
+      cases++;
+
+      if (f.status == 3) begin
+        outcomes = {outcomes, "T"};
+        saw_timeout = 1'b1;
+      end else if (f.status == 0) begin
+        outcomes = {outcomes, "A"};
+        saw_taken = 1'b1;
+      end else
+        outcomes = {outcomes, "?"};
+      if (taken != response + distance)
+        $display("stale edge: acknowledgment planned %0d cycles after the response, taken after %0d", distance, taken - response);
+      if (f.status == 3 && stale_after != stale_before + 32'd1)
+        case_fail($sformatf("stale edge: acknowledgment taken %0d cycles after the last write response (tick period %0d): record %0d retired with status timeout and STALE_ACKS went from %0d to %0d, expected %0d",
+                            taken - response, period, f.index, stale_before, stale_after, stale_before + 32'd1));
+      if (f.status == 0 && (stale_after != stale_before || !f.acked_out))
+        case_fail($sformatf("stale edge: acknowledgment taken %0d cycles after the last write response: record retired good, acknowledged upstream %0d, STALE_ACKS went from %0d to %0d",
+                            taken - response, f.acked_out, stale_before, stale_after));
+      if (f.status != 0 && f.status != 3)
+        case_fail($sformatf("stale edge: record completed with status %0d", f.status));
+    end
+    $display("stale edge: outcomes by distance from %0d (A taken, T timeout): %s", 3 * period - 3, outcomes);
+    if (!saw_taken || !saw_timeout)
+      fail("stale edge: the sweep did not cross the fourth tick");
+    case_summary("stale edge", cases);
     set_quiet_knobs();
-    #1;
+    reg_write(REG_TICK_PERIOD, 32'd0);
+    for (int c = 0; c < 4; c++)
+      if (!ch_active[c])
+        restart_chain(c);
+    wait_quiet();
+    check_counters(4);
+  endtask
+
+  // EXPECTED WRITE AGAINST A HEADER
+  // The header is judged against the old or the written value. EXPECTED
+  // reads the written value afterwards either way, since it differs from the
+  // header's sequence and its successor. The write bypasses the model, which
+  // takes the block's choice from the forward port.
+  task automatic expected_race_case(int chain, int offset, real phase, bit share_wait, string name, inout string outcomes);
+    bit [31:0] start;
+    bit [31:0] written;
+    bit [31:0] value;
+    bit [31:0] data;
+    bit error;
+    bit [63:0] tag;
+    tb_frame f;
+    int waited;
+
+    case_begin();
+    start = source.next_seq[chain];
+    written = start + 32'd100;
+    if (share_wait) begin
+      ack_hold_chain = chain;
+      for (int n = 0; n < 2; n++)
+        void'(send(chain, 1, random_offset(64)));
+      wait_written(2000);
+    end
+    start = source.next_seq[chain];
+    written = start + 32'd100;
+
+    if (share_wait) begin
+      tag = send(chain, 1, random_offset(64));
+      wait_rx_empty();
+      tick(20);
+      if (frame_forwarded(frame_of(tag)))
+        fail($sformatf("%s: header forwarded beyond its share", name));
+      apb_phase(phase);
+      fork
+        apb_access(1'b1, chain_reg(chain, CH_EXPECTED), written, 4'hF, data, error);
+        begin
+          wait_apb_start();
+          tick(offset);
+          release_one_ack(chain);
+        end
+      join
+    end else begin
+      apb_phase(phase);
+      fork
+        apb_access(1'b1, chain_reg(chain, CH_EXPECTED), written, 4'hF, data, error);
+        begin
+          wait_apb_start();
+          tick(offset);
+          tag = send(chain, 1, random_offset(64));
+        end
+      join
+      wait_rx_empty();
+    end
+    if (error)
+      fail($sformatf("%s: EXPECTED write ended with PSLVERR", name));
+
+    f = frame_of(tag);
+    waited = 0;
+    while (!frame_forwarded(f) && waited < 150) begin
+      tick();
+      waited++;
+    end
+    if (f != null && !f.forwarded_header)
+      model_withdraw(f);
+    outcomes = {outcomes, pick(frame_forwarded(f), "A", "D")};
+    ch_expected[chain] = written;
+    ack_hold_chain = -1;
+    wait_quiet();
+
+    reg_read(chain_reg(chain, CH_EXPECTED), value);
+    if (value != written) begin
+      outcomes = {outcomes.substr(0, outcomes.len() - 2), pick(frame_forwarded(f), "a", "d")};
+      case_fail($sformatf("%s: EXPECTED of chain %0d reads %h after a write of %h met header seq %h %0d cycles into the access (header %s)",
+                          name, chain, value, written, start, offset, pick(frame_forwarded(f), "accepted", "discarded")));
+      ch_expected[chain] = value;
+    end
+    source.next_seq[chain] = ch_expected[chain];
+  endtask
+
+  task automatic test_expected_race();
+    int cases;
+    string outcomes;
+    configure_chain(0, 1'b0, 8);
+    configure_chain(1, 1'b0, 2);
+    tick(20);
+    case_failures = 0;
+    case_messages = 0;
+    cases = 0;
+    for (int pass = 0; pass < 4; pass++) begin
+      outcomes = "";
+      for (int offset = 0; offset < 40; offset++) begin
+        expected_race_case(0, offset, 0.25 * pass, 1'b0, "EXPECTED race", outcomes);
+        cases++;
+      end
+      $display("EXPECTED race, phase %0.2f: outcomes by offset (A accepted, D discarded, lower case EXPECTED wrong): %s", 0.25 * pass, outcomes);
+    end
+    for (int pass = 0; pass < 2; pass++) begin
+      outcomes = "";
+      for (int offset = 0; offset < 40; offset++) begin
+        expected_race_case(1, offset, 0.5 * pass, 1'b1, "EXPECTED race at a full share", outcomes);
+        cases++;
+      end
+      $display("EXPECTED race at a full share, phase %0.2f: outcomes by offset: %s", 0.5 * pass, outcomes);
+    end
+    case_summary("EXPECTED race", cases);
+    check_counters(2);
+    check_image();
+  endtask
+
+  // CORE RESET DURING A REGISTER WRITE
+  // rst_n falls in each clk cycle of the access. A write that ended with
+  // PSLVERR must have had no effect. Only the epoch outlives a core reset, so
+  // for other registers only that direction can be seen.
+  task automatic epoch_reset_case(int offset, bit half_cycle);
+    bit [7:0] old_epoch;
+    bit [7:0] new_epoch;
+    bit [7:0] now_epoch;
+    bit [31:0] data;
+    bit [31:0] status;
+    bit error;
+    bit marked;
+    bit ok;
+
+    case_begin();
+    old_epoch = epoch;
+    new_epoch = old_epoch + 8'h40;
+    apb_phase(half_cycle ? 0.5 : 0.0);
+    fork
+      apb_access(1'b1, REG_EPOCH, {24'd0, new_epoch}, 4'hF, data, error);
+      begin
+        wait_apb_start();
+        tick(offset);
+        if (half_cycle)
+          #(clk_period * 0.5);
+        pulse_core_reset(4);
+      end
+    join
+    wait_core_running(2000, 1'b0);
+    reg_read(REG_STATUS, status);
+    now_epoch = status[7:0];
+    marked = status[17];
+    if (error)
+      ok = now_epoch == old_epoch + 8'd1 && !marked;
+    else
+      ok = (now_epoch == new_epoch && marked) || (now_epoch == new_epoch + 8'd1 && !marked);
+    if (!ok)
+      case_fail($sformatf("epoch reset: EPOCH write of %h at epoch %h, rst_n falling %0d cycles into the access, ended %s; STATUS then reads epoch %h written mark %0d (expected %s)",
+                          new_epoch, old_epoch, offset, pick(error, "with PSLVERR", "normally"), now_epoch, marked,
+                          error ? $sformatf("%h and no mark, as the write had no effect", old_epoch + 8'd1)
+                                : $sformatf("%h with the mark or %h without", new_epoch, new_epoch + 8'd1)));
+    epoch = now_epoch;
+    epoch_written = marked;
+    if (now_epoch == new_epoch || now_epoch == new_epoch + 8'd1)
+      epoch_used = new_epoch;
+  endtask
+
+  task automatic register_reset_case(bit [11:0] addr, int offset, string name);
+    bit [31:0] written;
+    bit [31:0] data;
+    bit [31:0] value;
+    bit error;
+
+    case_begin();
+    written = 32'h100 + 32'($urandom % 4096);
+    apb_phase(0.0);
+    fork
+      apb_access(1'b1, addr, written, 4'hF, data, error);
+      begin
+        wait_apb_start();
+        tick(offset);
+        pulse_core_reset(4);
+      end
+    join
+    wait_core_running(2000, 1'b0);
+    reg_read(addr, value);
+    if (error ? value != 32'd0 : (value != 32'd0 && value != written))
+      case_fail($sformatf("epoch reset: %s write of %h, rst_n falling %0d cycles into the access, ended %s and reads %h after the reset",
+                          name, written, offset, pick(error, "with PSLVERR", "normally"), value));
+    if (value != 32'd0)
+      reg_write(addr, 32'd0);
+  endtask
+
+  task automatic test_epoch_reset();
+    int cases;
+    case_failures = 0;
+    case_messages = 0;
+    cases = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = 0; offset < 70; offset++) begin
+        epoch_reset_case(offset, pass == 1);
+        cases++;
+      end
+    for (int offset = 0; offset < 70; offset++) begin
+      register_reset_case(REG_TICK_PERIOD, offset, "TICK_PERIOD");
+      register_reset_case(chain_reg(0, CH_EXPECTED), offset, "EXPECTED of chain 0");
+      cases += 2;
+    end
+    case_summary("epoch reset", cases);
+    write_epoch();
+    check_counters(1);
+  endtask
+
+  // EPOCH WRITE AGAINST AN ARRIVING FRAME
+  // fwd_tready is held low until the write has ended, so the header's tag
+  // can be read before the model takes the beat. The write is refused with no
+  // effect, or the record carries the new epoch, and the record must
+  // complete when its successor echoes the tag.
+  task automatic test_epoch_race();
+    bit [7:0] old_epoch;
+    bit [7:0] now_epoch;
+    bit [7:0] tag_epoch;
+    bit [31:0] data;
+    bit error;
+    bit [63:0] tag;
+    tb_frame f;
+    int waited;
+    int cases;
+
+    configure_chain(0, 1'b0, 8);
+    tick(20);
+    case_failures = 0;
+    case_messages = 0;
+    cases = 0;
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = 0; offset < 80; offset++) begin
+        old_epoch = epoch;
+        case_begin();
+        fwd_ready_pct = 0;
+        apb_phase(0.5 * pass);
+        fork
+          apb_access(1'b1, REG_EPOCH, {24'd0, old_epoch + 8'd1}, 4'hF, data, error);
+          begin
+            wait_apb_start();
+            tick(offset);
+            tag = send(0, 1, random_offset(64));
+          end
+        join
+        waited = 0;
+        while (fwd_tvalid !== 1'b1 && waited < 200) begin
+          tick();
+          waited++;
+        end
+        f = frame_of(tag);
+        if (f == null || fwd_tvalid !== 1'b1) begin
+          fail($sformatf("epoch race: frame at offset %0d not forwarded", offset));
+          fwd_ready_pct = 100;
+          break;
+        end
+        tag_epoch = fwd_tdata[199:192];
+        reg_read(REG_EPOCH, data);
+        now_epoch = data[7:0];
+        cases++;
+        if (error ? (now_epoch != old_epoch || tag_epoch != old_epoch) : (now_epoch != old_epoch + 8'd1 || tag_epoch != old_epoch + 8'd1))
+          case_fail($sformatf("epoch race: EPOCH write of %h started %0d cycles before the header of chain 0 seq %h ended %s; EPOCH reads %h and the record is forwarded with epoch %h",
+                              old_epoch + 8'd1, offset, f.seq, pick(error, "with PSLVERR", "normally"), now_epoch, tag_epoch));
+
+        // model takes the block's order
+        if (tag_epoch == old_epoch || tag_epoch == old_epoch + 8'd1)
+          f.epoch = tag_epoch;
+        epoch = now_epoch;
+        if (!error) begin
+          epoch_written = 1'b1;
+          epoch_used = now_epoch;
+        end
+        fwd_ready_pct = 100;
+
+        waited = 0;
+        while (!f.completed && waited < 600) begin
+          tick();
+          waited++;
+        end
+        if (!f.completed) begin
+          case_fail($sformatf("epoch race: record %0d of chain 0 seq %h, forwarded with epoch %h, not complete 600 cycles after its successor echoed its tag (EPOCH %h)",
+                              f.index, f.seq, tag_epoch, now_epoch));
+          start_run();
+          configure_chain(0, 1'b0, 8);
+          tick(20);
+          continue;
+        end
+        if (f.status != 0 || !f.acked_out)
+          case_fail($sformatf("epoch race: record of chain 0 seq %h completed with status %0d, acknowledged upstream %0d",
+                              f.seq, f.status, f.acked_out));
+        wait_quiet();
+      end
+    case_summary("epoch race", cases);
+    check_counters(1);
+  endtask
+
+
+  // TEST LIST
+  // A run may name several tests, separated by commas, since the bench is
+  // held to twelve runs. Each later test starts as if it had a run of its
+  // own: the random stream is seeded again, the knobs take their first
+  // values and both resets are applied.
+  string test_list;
+  string test_names[$];
+
+  function automatic void split_tests(string text);
+    int from;
+    from = 0;
+    for (int k = 0; k <= text.len(); k++)
+      if (k == text.len() || text[k] == ",") begin
+        test_names.push_back(text.substr(from, k - 1));
+        from = k + 1;
+      end
+  endfunction
+
+  task automatic restart_for_test();
+    watchdog_limit = cycle + 400000;
+    void'($urandom(seed));
+    void'($urandom);
+    set_quiet_knobs();
+    bound_forward_latency = 1'b0;
+    timeout_slack = 16;
+    slow_response_delay = 100;
+    queues_full = 1'b0;
+    foreach (stall_left[i])
+      stall_left[i] = 0;
+    batch_release = 1'b0;
+    batch_target = 1;
+    plan_response.delete();
+    plan_drop_ack.delete();
+    plan_ack_with_b.delete();
+    plan_slow_response.delete();
+    plan_hold_response.delete();
+    plan_hold_ack.delete();
     epoch_used = 8'($urandom);
     start_run();
+  endtask
+
+  task automatic run_test();
     case (test_name)
       "workload":   test_workload();
       "lengths":    test_lengths();
@@ -3561,13 +4416,37 @@ module rotuma_crf_tb;
       "load25":     test_load25();
       "ordering":   test_ordering();
       "relay":      test_relay();
+      "discard_stall": test_discard_stall();
+      "drain_count":   test_drain_count();
+      "room":          test_room();
+      "stale_edge":    test_stale_edge();
+      "expected_race": test_expected_race();
+      "epoch_reset":   test_epoch_reset();
+      "epoch_race":    test_epoch_race();
       default:      fail({"unknown test ", test_name});
     endcase
+  endtask
+
+  // MAIN
+  initial begin
+    if (!$value$plusargs("test=%s", test_list))
+      test_list = "workload";
+    split_tests(test_list);
+    set_quiet_knobs();
+    #1;
+    epoch_used = 8'($urandom);
+    start_run();
+    foreach (test_names[t]) begin
+      test_name = test_names[t];
+      if (t > 0)
+        restart_for_test();
+      run_test();
+    end
     tick(10);
     report_relays();
     if (errors == 0) begin
       $display("test %s: %0d cycles, %0d AW, %0d W beats, %0d responses, %0d core resets",
-               test_name, cycle, aw_total, w_beats_total, b_total, core_exits);
+               test_list, cycle, aw_total, w_beats_total, b_total, core_exits);
       $display("BENCH PASS");
     end else
       $display("BENCH FAIL %0d errors", errors);

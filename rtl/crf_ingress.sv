@@ -132,7 +132,7 @@ module crf_ingress #(
       rx_ready <= 1'b1;
     end else begin
       skid_count <= skid_count_next;
-      rx_ready <= skid_count_next != 2'd2;
+      rx_ready <= (skid_count_next != 2'd2) & (push ? room_after_push : room_without_push);
       if (push) begin
         skid_write_pointer <= ~skid_write_pointer;
       end
@@ -164,11 +164,19 @@ module crf_ingress #(
   logic       advance;
   logic [2:0] beats_in_flight;
   logic [1:0] headers_in_flight;
+  logic [1:0] skid_headers;
+  logic [2:0] beats_held;
+  logic [3:0] beats_reserved;
+  logic [2:0] headers_held;
   logic       buffer_room;
   logic       command_room;
+  logic       pad_room;
+  logic       room_without_push;
+  logic       room_after_push;
   logic       stage1_header;
   logic       stage3_header;
   logic       stage4_valid;
+  logic       pad_pending;
 
   assign advance = ~hold;
 
@@ -179,49 +187,56 @@ module crf_ingress #(
   assign buffer_room = (fbuf_free > 8'(beats_in_flight)) & (pbuf_free > 8'(beats_in_flight));
   assign command_room = cmd_free > 4'(headers_in_flight);
 
-  // FRAMING
-  localparam logic [1:0] MODE_HEADER = 2'd0;
-  localparam logic [1:0] MODE_BODY = 2'd1;
-  localparam logic [1:0] MODE_PAD = 2'd2;
+  // The free counts fall only as stage 4 hands a beat over, and that beat
+  // leaves the count of beats held at the same edge. So rx_ready is raised
+  // only while the counts cover every beat held, a pad about to be made, the
+  // beat taken at this edge and one more, which may be a header. Every beat
+  // taken then moves on from the skid buffer in the next cycle.
+  assign skid_headers = 2'(skid_count != 2'd0 & skid_start[skid_read_pointer]) + 2'(skid_count == 2'd2 & skid_start[~skid_read_pointer]);
+  assign beats_held = beats_in_flight + 3'(skid_count);
+  assign beats_reserved = 4'(beats_held) + 4'(pad_pending);
+  assign headers_held = 3'(headers_in_flight) + 3'(skid_headers);
+  assign pad_room = (fbuf_free > 8'(beats_held)) & (pbuf_free > 8'(beats_held));
+  assign room_without_push = (fbuf_free > 8'(beats_reserved)) & (pbuf_free > 8'(beats_reserved)) & (cmd_free > 4'(headers_held));
+  assign room_after_push = (fbuf_free > 8'(beats_reserved) + 8'd1) & (pbuf_free > 8'(beats_reserved) + 8'd1) & (cmd_free > 4'(headers_held) + 4'(rx_tuser[0]));
 
-  logic [1:0] frame_mode;
+  // FRAMING
+  // A frame that ends early (tlast before its length, or a start of frame
+  // inside the body) is closed here without pad beats. The count of beats
+  // missing rides with the beat that showed the end, and stage 3 makes the
+  // pad beats only if the frame was accepted.
+  logic       frame_body;
   logic [6:0] frame_remaining;
   logic       frame_poison;
   logic       final_beat;
   logic       start_header;
   logic       drop_beat;
   logic       body_beat;
-  logic       pad_beat;
+  logic       early_last;
   logic       stage1_take;
+  logic [6:0] pads_before;
+  logic [6:0] pads_after;
 
   assign final_beat = frame_remaining == 7'd1;
-  assign start_header = (frame_mode == MODE_HEADER) & head_valid & head_start;
-  assign drop_beat = (frame_mode == MODE_HEADER) & head_valid & ~head_start;
-  assign body_beat = (frame_mode == MODE_BODY) & head_valid & ~head_start;
+  assign start_header = head_valid & head_start;
+  assign drop_beat = ~frame_body & head_valid & ~head_start;
+  assign body_beat = frame_body & head_valid & ~head_start;
+  assign early_last = body_beat & head_last & ~final_beat;
 
-  // A start of frame inside the body truncates the frame. It stays in the
-  // skid buffer while pad beats close the frame, then it is the next header.
-  assign pad_beat = (frame_mode == MODE_PAD) | ((frame_mode == MODE_BODY) & head_valid & head_start);
+  assign stage1_take = (start_header | body_beat) & buffer_room & (command_room | ~start_header) & advance;
+  assign pop = drop_beat | stage1_take;
 
-  assign stage1_take = (start_header | body_beat | pad_beat) & buffer_room & (command_room | ~start_header) & advance;
-  assign pop = drop_beat | (stage1_take & ~pad_beat);
+  assign pads_before = (start_header & frame_body) ? frame_remaining : 7'd0;
+  assign pads_after = start_header ? ((head_format_ok & head_last) ? head_length[6:0] : 7'd0) : (early_last ? frame_remaining - 7'd1 : 7'd0);
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
-      frame_mode <= MODE_HEADER;
+      frame_body <= 1'b0;
     end else if (stage1_take) begin
       if (start_header) begin
-        if (~head_format_ok) begin
-          frame_mode <= MODE_HEADER;
-        end else if (head_last) begin
-          frame_mode <= MODE_PAD;
-        end else begin
-          frame_mode <= MODE_BODY;
-        end
-      end else if (final_beat) begin
-        frame_mode <= MODE_HEADER;
-      end else if (pad_beat | head_last) begin
-        frame_mode <= MODE_PAD;
+        frame_body <= head_format_ok & ~head_last;
+      end else if (final_beat | head_last) begin
+        frame_body <= 1'b0;
       end
     end
   end
@@ -233,16 +248,17 @@ module crf_ingress #(
         frame_poison <= head_poison;
       end else begin
         frame_remaining <= frame_remaining - 7'd1;
-        frame_poison <= frame_poison | (body_beat & head_poison);
+        frame_poison <= frame_poison | head_poison;
       end
     end
   end
 
   // STAGE 1
-  logic stage1_last;
-  logic stage1_poison;
-  logic stage1_pad;
-  logic stage1_format_ok;
+  logic       stage1_last;
+  logic       stage1_poison;
+  logic [6:0] stage1_pads_before;
+  logic [6:0] stage1_pads_after;
+  logic       stage1_format_ok;
 
   always_ff @(posedge gated_clk) begin
     if (reset) begin
@@ -256,11 +272,12 @@ module crf_ingress #(
   // that completes the length, and a last pad beat is always poisoned.
   always_ff @(posedge gated_clk) begin
     if (stage1_take) begin
-      stage1_data <= pad_beat ? '0 : head_data;
+      stage1_data <= head_data;
       stage1_header <= start_header;
       stage1_last <= ~start_header & final_beat;
-      stage1_poison <= pad_beat ? final_beat : body_beat & final_beat & (frame_poison | head_poison | ~head_last);
-      stage1_pad <= pad_beat;
+      stage1_poison <= ~start_header & final_beat & (frame_poison | head_poison | ~head_last);
+      stage1_pads_before <= pads_before;
+      stage1_pads_after <= pads_after;
       stage1_format_ok <= head_format_ok;
     end
   end
@@ -272,7 +289,8 @@ module crf_ingress #(
   logic [511:0] stage2_data;
   logic         stage2_last;
   logic         stage2_poison;
-  logic         stage2_pad;
+  logic [6:0]   stage2_pads_before;
+  logic [6:0]   stage2_pads_after;
   logic         stage2_format_ok;
   logic         stage2_in_range;
   logic         stage2_offset_ok;
@@ -295,7 +313,8 @@ module crf_ingress #(
       stage2_header <= stage1_header;
       stage2_last <= stage1_last;
       stage2_poison <= stage1_poison;
-      stage2_pad <= stage1_pad;
+      stage2_pads_before <= stage1_pads_before;
+      stage2_pads_after <= stage1_pads_after;
     end
   end
 
@@ -336,15 +355,13 @@ module crf_ingress #(
     end
   end
 
-  assign match_select = stage2_select;
-  assign match_sequence = stage2_data[63:32];
-
   // STAGE 3
   logic [511:0]           stage3_data;
   logic                   stage3_last;
   logic                   stage3_poison;
-  logic                   stage3_pad;
-  logic                   stage3_candidate;  // header that passed every check but active
+  logic [6:0]             stage3_pads_before;
+  logic [6:0]             stage3_pads_after;
+  logic                   stage3_candidate;  // header that passed every check but sequence and active
   logic                   stage3_in_range;
   logic                   stage3_tail;
   logic [15:0]            stage3_successor;
@@ -358,7 +375,7 @@ module crf_ingress #(
       stage3_candidate <= 1'b0;
     end else if (advance) begin
       stage3_valid <= stage2_valid;
-      stage3_candidate <= stage2_valid & stage2_header & static_ok & sequence_match;
+      stage3_candidate <= stage2_valid & stage2_header & static_ok;
     end
   end
 
@@ -368,7 +385,16 @@ module crf_ingress #(
       stage3_header <= stage2_header;
       stage3_last <= stage2_last;
       stage3_poison <= stage2_poison;
-      stage3_pad <= stage2_pad;
+      stage3_pads_after <= stage2_pads_after;
+    end
+  end
+
+  // The pads owed before a header are given up once they are made.
+  always_ff @(posedge gated_clk) begin
+    if (stage2_load) begin
+      stage3_pads_before <= stage2_pads_before;
+    end else if (pad_from_header & pad_room) begin
+      stage3_pads_before <= '0;
     end
   end
 
@@ -385,21 +411,25 @@ module crf_ingress #(
 
   // ORDER CHECK AND HOLD
   logic header_valid;
+  logic header_judged;
   logic header_ok;
   logic quota_met;
   logic accept;
 
+  assign match_select = stage3_select;
+  assign match_sequence = stage3_data[63:32];
   assign check_select = stage3_select;
   assign check_sequence = stage3_data[63:32];
   assign header_valid = stage3_valid & stage3_header;
-  assign header_ok = stage3_candidate & check_ok;
+  assign header_judged = header_valid & ~pad_pending;
+  assign header_ok = stage3_candidate & sequence_match & check_ok;
   assign quota_met = |(quota_ok & stage3_select);
-  assign hold = header_ok & ~(free_ok & quota_met);
-  assign accept = header_ok & free_ok & quota_met;
+  assign hold = pad_pending | (header_ok & ~(free_ok & quota_met));
+  assign accept = header_ok & free_ok & quota_met & ~pad_pending;
 
   assign header_accept = accept;
-  assign header_reject = header_valid & stage3_in_range & ~header_ok;
-  assign header_bad_chain = header_valid & ~stage3_in_range;
+  assign header_reject = header_judged & stage3_in_range & ~header_ok;
+  assign header_bad_chain = header_judged & ~stage3_in_range;
 
   // FRAME STATE
   logic                   frame_pass;
@@ -423,13 +453,38 @@ module crf_ingress #(
     end
   end
 
-  // VERDICT
-  logic stage3_pass;
+  // PAD BEATS
+  // An accepted frame that ended early is closed by pad beats into stage 4,
+  // while stage 3 and everything behind it hold. Pads owed before a header
+  // come first, and pads owed after a beat follow it as it leaves.
+  logic       stage3_pass;
+  logic [6:0] pad_remaining;
+  logic       pad_from_header;
+  logic [6:0] pad_count;
+  logic       pad_valid;
+  logic       pad_last;
 
-  assign stage3_pass = stage3_valid & (stage3_header ? accept : frame_pass);
-  assign verdict_valid = stage3_valid & ~stage3_header & stage3_last & frame_pass;
+  assign pad_from_header = stage3_valid & stage3_header & (stage3_pads_before != 7'd0) & frame_pass & (pad_remaining == 7'd0);
+  assign pad_pending = (pad_remaining != 7'd0) | pad_from_header;
+  assign pad_count = pad_from_header ? stage3_pads_before : pad_remaining;
+  assign pad_valid = pad_pending & pad_room;
+  assign pad_last = pad_count == 7'd1;
+
+  always_ff @(posedge gated_clk) begin
+    if (reset) begin
+      pad_remaining <= '0;
+    end else if (pad_valid) begin
+      pad_remaining <= pad_count - 7'd1;
+    end else if (stage3_pass) begin
+      pad_remaining <= stage3_pads_after;
+    end
+  end
+
+  // VERDICT
+  assign stage3_pass = stage3_valid & advance & (stage3_header ? accept : frame_pass);
+  assign verdict_valid = pad_valid ? pad_last : stage3_valid & ~stage3_header & stage3_last & frame_pass & ~pad_pending;
   assign verdict_record = frame_record;
-  assign verdict_corrupt = stage3_poison | crc_mismatch;
+  assign verdict_corrupt = pad_valid | stage3_poison | crc_mismatch;
   assign corrupt_valid = verdict_valid & verdict_corrupt;
   assign corrupt_select = frame_select;
 
@@ -457,17 +512,24 @@ module crf_ingress #(
     if (reset) begin
       stage4_valid <= 1'b0;
     end else begin
-      stage4_valid <= stage3_pass;
+      stage4_valid <= stage3_pass | pad_valid;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (stage3_pass) begin
+    if (pad_valid) begin
+      beat_data <= '0;
+      beat_header <= 1'b0;
+      beat_last <= pad_last;
+      beat_poison <= pad_last;
+      beat_pad <= 1'b1;
+      beat_forward <= ~frame_tail;
+    end else if (stage3_pass) begin
       beat_data <= stage3_header ? rewritten : stage3_data;
       beat_header <= stage3_header;
       beat_last <= stage3_last;
       beat_poison <= stage3_last & verdict_corrupt;
-      beat_pad <= stage3_pad;
+      beat_pad <= 1'b0;
       beat_forward <= stage3_header ? ~stage3_tail : ~frame_tail;
     end
   end
@@ -475,7 +537,9 @@ module crf_ingress #(
   assign beat_valid = stage4_valid;
 
   // BUSY
-  assign unit_busy = (skid_count != 2'd0) | stage1_valid | stage2_valid | stage3_valid | stage4_valid | (frame_mode == MODE_PAD);
+  // The clock also runs while rx_ready is low, so that it rises as soon as
+  // the buffers have drained.
+  assign unit_busy = (skid_count != 2'd0) | stage1_valid | stage2_valid | stage3_valid | stage4_valid | (pad_remaining != 7'd0) | ~rx_ready;
 
   // ASSERTIONS
   always_ff @(posedge clk) begin

@@ -13,12 +13,10 @@ module crf_order #(
   output logic [15:0]            lookup_successor,
   output logic [41:0]            lookup_base,     // line address, byte address >> 6
 
-  // STAGE 2 SEQUENCE MATCH
+  // STAGE 3 CHECK AND UPDATE
   input  logic [CHAIN_COUNT-1:0] match_select,
   input  logic [31:0]            match_sequence,
   output logic                   sequence_match,
-
-  // STAGE 3 CHECK AND UPDATE
   input  logic                   stage3_valid,
   input  logic [CHAIN_COUNT-1:0] check_select,
   input  logic [31:0]            check_sequence,
@@ -96,10 +94,10 @@ module crf_order #(
   end
 
   // ORDER CHECK
-  // The sequence is compared in stage 2. No header of the same chain can be
-  // accepted at the edge that ends stage 2, since an accepted header always
-  // has a beat behind it. The active flag is read live in stage 3 so that a
-  // corrupt verdict stops a header that follows its frame directly.
+  // Both the expected sequence and the active flag are read live in stage 3,
+  // so a header is judged against an APB write or an advance that landed at
+  // any edge before, and a corrupt verdict stops a header that follows its
+  // frame directly.
   logic [31:0] matched_expected;
 
   always_comb begin

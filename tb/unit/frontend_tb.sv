@@ -176,6 +176,8 @@ module frontend_tb;
   int cmd_used = 0;
   int drain_percent = 100;
   int command_drain_percent = 100;
+  logic fbuf_hold = 1'b0;
+  logic pbuf_hold = 1'b0;
 
   always @(posedge clk) begin
     int fbuf_next;
@@ -185,8 +187,8 @@ module frontend_tb;
     fbuf_next = fbuf_used + int'(beat_valid);
     pbuf_next = pbuf_used + int'(beat_valid && !beat_header);
     cmd_next = cmd_used + int'(cmd_valid);
-    if (fbuf_next > 0 && $urandom_range(99) < drain_percent) fbuf_next--;
-    if (pbuf_next > 0 && $urandom_range(99) < drain_percent) pbuf_next--;
+    if (fbuf_next > 0 && !fbuf_hold && $urandom_range(99) < drain_percent) fbuf_next--;
+    if (pbuf_next > 0 && !pbuf_hold && $urandom_range(99) < drain_percent) pbuf_next--;
     if (cmd_next > 0 && $urandom_range(99) < command_drain_percent) cmd_next--;
     monitor_check(fbuf_next <= FBUF_BEATS, "forwarding buffer overrun");
     monitor_check(pbuf_next <= PBUF_BEATS, "placement buffer overrun");
@@ -469,6 +471,46 @@ module frontend_tb;
       end
     end
   end
+
+  // LATENCY MONITOR
+  // A beat is known by its data, and a header by the fields that the rewrite
+  // keeps. Stage 4 holds a beat five sampling edges after its rx handshake.
+  localparam int STAGE4_LATENCY = 5;
+
+  logic   latency_watch = 1'b0;
+  int     latency_worst = 0;
+  int     rx_stalls = 0;
+  longint taken_time [logic [511:0]];
+
+  function automatic logic [511:0] beat_key(input logic [511:0] data, input logic header);
+    return header ? {data[511:224], 80'd0, data[143:0]} : data;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [511:0] key;
+    if (!reset && rx_taken) begin
+      taken_time[beat_key(rx_tdata, rx_tuser[0])] = $time;
+    end
+    if (!reset && latency_watch && rx_tvalid && !rx_ready && port_run) begin
+      rx_stalls++;
+    end
+    if (!reset && beat_valid && !beat_pad) begin
+      key = beat_key(beat_data, beat_header);
+      if (taken_time.exists(key)) begin
+        if (latency_watch && int'(($time - taken_time[key]) / 10) > latency_worst) begin
+          latency_worst = int'(($time - taken_time[key]) / 10);
+        end
+        taken_time.delete(key);
+      end
+    end
+  end
+
+  task automatic watch_latency();
+    taken_time.delete();
+    latency_worst = 0;
+    rx_stalls = 0;
+    latency_watch = 1'b1;
+  endtask
 
   // REGISTER BUS
   task automatic reg_write_word(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
@@ -876,6 +918,149 @@ module frontend_tb;
     configure_chain(0, 1'b0, 16'h0A0B, 48'h0000_1234_5000, 32'd1);
     send_good(0, 4);
     finish_test("traffic after the reset", start);
+
+    // Rejected frames that end early: every discard reason meets every early
+    // end, and a good frame of chain 0 follows at once. The port never holds
+    // and the good frame reaches stage 4 without delay. Accepted frames with
+    // the same ends are padded, and a header of the padded chain behind them
+    // is discarded.
+    start = total_errors();
+    valid_percent = 100;
+    drain_percent = 100;
+    configure_chain(1, 1'b0, 16'h0C0D, 48'h0001_0000_0000, 32'h1000);
+    configure_chain(4, 1'b0, 16'h4444, 48'hFFFF_FFFF_F000, 32'd1);
+    configure_chain(5, 1'b0, 16'h5555, 48'h0005_0000_0000, 32'd50);
+    reg_write_word(chain_register(5, 0), 32'h1);
+    model_active[5] = 1'b0;
+    for (int reason = 0; reason < 8; reason++) begin
+      for (int ending = 0; ending < 4; ending++) begin
+        logic [511:0] header;
+        logic         header_last;
+        payload.delete();
+        lasts.delete();
+        poisons.delete();
+        if (ending < 2) begin
+          payload = '{random_beat(), random_beat()};
+          lasts = '{1'b0, ending == 0};
+          poisons = '{1'b0, 1'b0};
+        end
+        header_last = ending == 3;
+        case (reason)
+          0: header = make_header(1, 30, model_expected[1] + 32'd7, 32'd0, 48'd0);
+          1: header = make_header(5, 30, model_expected[5], 32'd0, 48'd0);
+          2: header = make_header(6, 30, model_expected[6], 32'd0, 48'd0);
+          3: header = make_header(1, 30, model_expected[1], 32'd0, 48'h20);
+          4: header = make_header(4, 30, model_expected[4], 32'd0, 48'h0FC0);
+          5: header = make_header(200, 30, 32'd0, 32'd0, 48'd0);
+          6: begin
+            header = make_header(1, 30, model_expected[1], 32'd0, 48'd0);
+            header[15:8] = 8'd2;
+          end
+          default: begin
+            configure_chain(2, 1'b0, 16'h0E0F, 48'h0002_0000_0000, 32'd70);
+            header = make_header(2, 30, model_expected[2], 32'd0, 48'd0);
+          end
+        endcase
+        wait_idle();
+        watch_latency();
+        send_frame(header, header_last, 1'b0, payload, lasts, poisons);
+        if (reason == 7) begin
+          send_good(2, 2);
+        end
+        send_good(0, 4);
+        wait_idle();
+        latency_watch = 1'b0;
+        if (reason < 7) begin
+          check(rx_stalls == 0, $sformatf("reason %0d, end %0d: rx_ready low for %0d cycles with a beat offered", reason, ending, rx_stalls));
+          check(latency_worst <= STAGE4_LATENCY, $sformatf("reason %0d, end %0d: a beat reached stage 4 %0d cycles after its handshake", reason, ending, latency_worst));
+        end
+      end
+    end
+    finish_test("rejected frames that end early", start);
+    check_counters();
+
+    // Room runs short while frames arrive at line rate: the forwarding buffer,
+    // the placement buffer or the local write queue stops draining. Beats wait
+    // at the port, and every beat taken reaches stage 4 without delay.
+    start = total_errors();
+    for (int source = 0; source < 3; source++) begin
+      wait_idle();
+      watch_latency();
+      fbuf_hold = source == 0;
+      pbuf_hold = source == 1;
+      command_drain_percent = (source == 2) ? 0 : 100;
+      for (int i = 0; i < 6; i++) send_good(i % 2, 64, 48'(i * 4096));
+      repeat (400) @(negedge clk);
+      check(rx_stalls > 0, $sformatf("source %0d: the port held while room was short", source));
+      fbuf_hold = 1'b0;
+      pbuf_hold = 1'b0;
+      command_drain_percent = 100;
+      wait_idle();
+      latency_watch = 1'b0;
+      check(latency_worst <= STAGE4_LATENCY, $sformatf("source %0d: a beat reached stage 4 %0d cycles after its handshake", source, latency_worst));
+    end
+    finish_test("room short at line rate", start);
+
+    // EXPECTED written while a header of the chain passes stages 1 to 3. The
+    // write lands at the edge that ends stage 1 + offset. Before the order
+    // check it is what the header is judged against; at the acceptance edge
+    // or after, the header is judged against the old value and the write wins.
+    start = total_errors();
+    for (int offset = 0; offset < 4; offset++) begin
+      logic [31:0] written;
+      logic        judged_new;
+      wait_idle();
+      configure_chain(1, 1'b0, 16'h0C0D, 48'h0001_0000_0000, 32'h2000 + 32'(offset));
+      written = model_expected[1] + 32'd5;
+      judged_new = offset < 2;
+      if (judged_new) begin
+        model_expected[1] = written;
+      end
+      send_frame(make_header(1, 2, model_expected[1] - (judged_new ? 32'd5 : 32'd0), 32'd0, 48'd0), 1'b0, 1'b0, '{random_beat(), random_beat()}, '{1'b0, 1'b1}, '{1'b0, 1'b0});
+      @(negedge clk);
+      while (!(u_ingress.stage1_valid && u_ingress.stage1_header && lookup_chain == 8'd1)) @(negedge clk);
+      repeat (offset) @(negedge clk);
+      reg_valid = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = chain_register(1, 1);
+      reg_wdata = written;
+      reg_wstrb = 4'hF;
+      @(negedge clk);
+      reg_valid = 1'b0;
+      reg_write = 1'b0;
+      model_expected[1] = written;
+      wait_idle();
+      expect_register(chain_register(1, 1), written, $sformatf("EXPECTED after a write at offset %0d", offset));
+    end
+    finish_test("EXPECTED written beside a header", start);
+    check_counters();
+
+    // EXPECTED written while a header of the chain waits for its share: the
+    // header is judged against the written value.
+    start = total_errors();
+    for (int same = 0; same < 2; same++) begin
+      logic [31:0] sent;
+      logic [31:0] written;
+      wait_idle();
+      configure_chain(1, 1'b0, 16'h0C0D, 48'h0001_0000_0000, 32'h3000);
+      sent = model_expected[1];
+      written = same ? sent : sent + 32'd9;
+      quota_mask[1] = 1'b0;
+      model_expected[1] = written;
+      send_frame(make_header(1, 1, sent, 32'd0, 48'd0), 1'b0, 1'b0, '{random_beat()}, '{1'b1}, '{1'b0});
+      repeat (20) @(negedge clk);
+      check(u_ingress.stage3_valid && u_ingress.stage3_header, "header waits in stage 3 for its share");
+      reg_write_word(chain_register(1, 1), written);
+      repeat (5) @(negedge clk);
+      quota_mask[1] = 1'b1;
+      wait_idle();
+      if (!same) begin
+        expect_register(chain_register(1, 1), written, "EXPECTED after a write during a share wait");
+      end
+      send_good(1, 2);
+    end
+    finish_test("EXPECTED written during a share wait", start);
+    check_counters();
 
     $display("frontend_tb: %0d checks passed, %0d errors", checks_passed + monitor_checks, total_errors());
     $display("%0d passed, %0d failed", tests_passed, tests_failed);

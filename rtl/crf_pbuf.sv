@@ -1,5 +1,7 @@
 // Placement buffer and AXI4 write master for the local copy of each frame.
-module crf_pbuf (
+module crf_pbuf #(
+  parameter int CHAIN_COUNT = 16
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         full_reset,
@@ -162,10 +164,8 @@ module crf_pbuf (
   // Issue state below is cleared only by the full reset, so a core reset cannot cut a transfer.
   logic [3:0] burst_count;    // offered bursts with W beats still to load
   logic       aw_load;
-  logic       aw_accept;
 
   assign aw_load = (!axi_awvalid || axi_awready) && queue_busy && !reset && burst_count < 4'd8;
-  assign aw_accept = axi_awvalid && axi_awready;
   assign queue_pop = aw_load && (second_pending || !head_split);
 
   always_ff @(posedge gated_clk) begin
@@ -270,13 +270,10 @@ module crf_pbuf (
 
 
   // B CHANNEL
-  logic       b_taken;
-  logic [9:0] outstanding;    // bursts accepted whose response is not in
-  logic       response_counted;
+  logic b_taken;
 
   // A full reset clears the drain too, so no response is taken while it lasts.
   assign axi_bready = relay_open && !full_reset;
-  assign response_counted = b_taken && outstanding != 10'd0;
 
   always_ff @(posedge gated_clk) begin
     if (full_reset) begin
@@ -295,21 +292,58 @@ module crf_pbuf (
     end
   end
 
-  // A response with no burst outstanding is left to the records to count, so the count stops at zero.
+  // OWED RESPONSES
+  // Each chain counts its owed responses from the command on, as its records do. A response that
+  // comes before its AW is accepted then answers that burst, and one for a chain owed nothing is a
+  // stray that leaves every count alone. A core reset takes off the bursts it drops before offering.
+  // The queued counts see an offer one edge late, from axi_awid, which keeps AWREADY off them.
+  logic                   cmd_split;
+  logic                   aw_loaded;    // an AW was loaded at the last edge
+  logic [CHAIN_COUNT-1:0] owed_any;
+
+  assign cmd_split = 7'(cmd_addr[11:6]) + cmd_beats > 7'd64;
+
   always_ff @(posedge gated_clk) begin
     if (full_reset) begin
-      outstanding <= '0;
-    end else if (aw_accept && !response_counted) begin
-      outstanding <= outstanding + 10'd1;
-    end else if (!aw_accept && response_counted) begin
-      outstanding <= outstanding - 10'd1;
+      aw_loaded <= 1'b0;
+    end else begin
+      aw_loaded <= aw_load;
     end
+  end
+
+  for (genvar c = 0; c < CHAIN_COUNT; c++) begin : g_owed
+    logic [1:0]  added;
+    logic        offered;
+    logic        answered;
+    logic [9:0]  owed;       // bursts commanded and not answered
+    logic [4:0]  queued;     // bursts commanded and not offered before the last edge
+    logic [10:0] kept;       // owed once the queued bursts are dropped, negative when they were answered early
+
+    assign added = cmd_valid && cmd_chain == 8'(c) ? (cmd_split ? 2'd2 : 2'd1) : 2'd0;
+    assign offered = aw_loaded && axi_awid == 8'(c);
+    assign answered = b_taken && resp_chain == 8'(c) && owed != 10'd0;
+    assign kept = {1'b0, owed} - {6'd0, queued} + {10'd0, offered} - {10'd0, answered};
+
+    always_ff @(posedge gated_clk) begin
+      if (full_reset) begin
+        owed <= '0;
+        queued <= '0;
+      end else if (reset) begin
+        owed <= kept[10] ? 10'd0 : kept[9:0];
+        queued <= '0;
+      end else begin
+        owed <= owed + {8'd0, added} - {9'd0, answered};
+        queued <= queued + {3'd0, added} - {4'd0, offered};
+      end
+    end
+
+    assign owed_any[c] = owed != 10'd0;
   end
 
   // DRAIN
   logic issue_work;
 
-  assign issue_work = axi_awvalid || axi_wvalid || burst_count != 4'd0 || outstanding != 10'd0;
+  assign issue_work = axi_awvalid || axi_wvalid || burst_count != 4'd0 || (|owed_any);
   assign issue_busy = axi_awvalid || axi_wvalid || b_taken || resp_valid;
 
   always_ff @(posedge gated_clk) begin

@@ -392,7 +392,7 @@ module rotuma_crf #(
         .fwd_tready  (fwd_tready)
     );
 
-    crf_pbuf u_pbuf (
+    crf_pbuf #(.CHAIN_COUNT(CHAIN_COUNT)) u_pbuf (
         .clk         (clk),
         .reset       (core_reset),
         .full_reset  (full_reset),

@@ -165,6 +165,12 @@ module buffers_tb;
   int  fwd_stall = 0;
   bit  slave_hold = 1'b0;      // AW and W ready forced low
   bit  aw_after_w = 1'b0;      // AWREADY waits for WVALID
+  bit  aw_hold = 1'b0;         // AWREADY forced low
+  bit  b_hold = 1'b0;          // write responses held back
+  int  frame_chain = -1;       // chain of new frames, random when negative
+  logic [7:0] stray_ids [$];   // responses that answer no burst, offered first
+  bit  b_stray = 1'b0;         // the response on the B channel is one of them
+  longint strays_taken = 0;
   longint w_bursts_done = 0;   // W bursts ended with WLAST
   longint w_started;           // W bursts whose first beat has been offered
   int  worst_latency = 0;
@@ -188,7 +194,7 @@ module buffers_tb;
     beat.data = random_beat();
     beat.addr = addr;
     beat.beats = beats;
-    beat.chain = $urandom_range(0, 15);
+    beat.chain = frame_chain < 0 ? $urandom_range(0, 15) : frame_chain;
     source.push_back(beat);
     for (int k = 0; k < beats; k++) begin
       beat.header = 1'b0;
@@ -464,7 +470,8 @@ module buffers_tb;
     resp_due = b_handshake && !core_reset;
     resp_due_chain = axi_bid;
     resp_due_error = axi_bresp[1];
-    if (b_handshake) b_taken++;
+    if (b_handshake && !b_stray) b_taken++;
+    if (b_handshake && b_stray) strays_taken++;
     if (axi_bready !== (relay_open && !full_reset)) fail("BREADY differs from the pacing flop, or is high in a full reset");
 
     // The record manager paces BREADY out of reset and holds it high in a
@@ -525,10 +532,16 @@ module buffers_tb;
     // Some phases hold AWREADY until WVALID is seen, as AXI4 lets a slave do.
     if (w_handshake && axi_wlast) w_bursts_done++;
     w_started = w_bursts_done + ((axi_wvalid || w_sent != 0) ? 1 : 0);
-    axi_awready <= !slave_hold && (!aw_after_w || w_started > aw_accepted) && $urandom_range(1, 100) <= aw_density;
+    axi_awready <= !slave_hold && !aw_hold && (!aw_after_w || w_started > aw_accepted) && $urandom_range(1, 100) <= aw_density;
     axi_wready <= !slave_hold && $urandom_range(1, 100) <= w_density;
     if (!axi_bvalid || b_handshake) begin
-      if (b_queue.size() != 0 && b_queue[0].due <= cycle && !slave_hold) begin
+      b_stray <= 1'b0;
+      if (stray_ids.size() != 0 && !slave_hold) begin
+        axi_bvalid <= 1'b1;
+        axi_bid <= stray_ids.pop_front();
+        axi_bresp <= 2'b00;
+        b_stray <= 1'b1;
+      end else if (b_queue.size() != 0 && b_queue[0].due <= cycle && !slave_hold && !b_hold) begin
         bresp_t response;
         int pick;
         response = b_queue.pop_front();
@@ -575,6 +588,34 @@ module buffers_tb;
     wait_cycles(length);
     reset_request = 1'b0;
     while (core_reset) @(posedge clk);
+  endtask
+
+  // Ends a core reset that the drain should already have finished. A drain
+  // left waiting for a response that will never come is cleared by a full reset.
+  task automatic expect_reset_end(input int cycles, input string what);
+    int waited;
+    waited = 0;
+    while (core_reset && waited < cycles) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (core_reset) begin
+      fail($sformatf("%s: core still in reset %0d cycles after the reset request fell", what, cycles));
+      full_reset = 1'b1;
+      wait_cycles(4);
+      full_reset = 1'b0;
+      wait_cycles(4);
+    end
+  endtask
+
+  task automatic wait_until_taken(input longint count, input string what);
+    int waited;
+    waited = 0;
+    while (b_taken < count && waited < 500) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (b_taken < count) fail($sformatf("%s: response never taken", what));
   endtask
 
   // TEST SEQUENCE
@@ -677,8 +718,70 @@ module buffers_tb;
     wait_quiet();
     check_idle();
 
-    $display("forwarded %0d beats, wrote %0d beats (%0d drained), %0d bursts (%0d split commands), %0d responses",
-             fwd_beats, w_beats, drained_beats, aw_accepted, splits, b_taken);
+    // Stray responses while two are owed, then a core reset: the drain
+    // still waits for the two, and strays in the drain do not count either.
+    $display("cycle %0d: stray responses", cycle);
+    frame_chain = 0;
+    b_hold = 1'b1;
+    add_frame(2, 48'h0000_1234_5000, 0);
+    add_frame(2, 48'h0000_1234_6000, 0);
+    while (b_queue.size() < 2) @(posedge clk);
+    stray_ids.push_back(8'hF0);
+    stray_ids.push_back(8'd5);
+    while (stray_ids.size() != 0 || axi_bvalid) @(posedge clk);
+    reset_request = 1'b1;
+    wait_cycles(6);
+    reset_request = 1'b0;
+    stray_ids.push_back(8'd0);
+    wait_cycles(30);
+    if (!core_reset) fail("core left reset with two responses owed after strays");
+    b_hold = 1'b0;
+    expect_reset_end(20, "strays");
+    if (b_taken != aw_accepted) fail("owed responses not all taken in the drain");
+    wait_quiet();
+    check_idle();
+
+    // A response taken while its AW waits for AWREADY answers that burst,
+    // so a later drain has nothing to wait for.
+    $display("cycle %0d: response before its AW is accepted", cycle);
+    aw_hold = 1'b1;
+    add_frame(2, 48'h0000_2222_0000, 0);
+    wait_until_taken(aw_accepted + 1, "early response");
+    if (!axi_awvalid) fail("AW accepted while AWREADY was held");
+    aw_hold = 1'b0;
+    wait_quiet();
+    reset_request = 1'b1;
+    wait_cycles(6);
+    reset_request = 1'b0;
+    expect_reset_end(6, "response before its AW");
+    wait_quiet();
+    check_idle();
+
+    // The same with two more commands of the chain queued behind the AW. The
+    // reset drops them, and the drain ends once the held AW is accepted.
+    $display("cycle %0d: early response and dropped AWs", cycle);
+    aw_hold = 1'b1;
+    add_frame(2, 48'h0000_3333_0000, 0);
+    add_frame(2, 48'h0000_3333_1000, 0);
+    add_frame(6, 48'h0000_3333_2FC0, 0);    // split at the 4 KB boundary
+    wait_until_taken(aw_accepted + 1, "early response with commands queued");
+    wait_source_empty();
+    wait_cycles(8);
+    reset_request = 1'b1;
+    wait_cycles(6);
+    reset_request = 1'b0;
+    wait_cycles(4);
+    aw_hold = 1'b0;
+    expect_reset_end(8, "early response and dropped AWs");
+    if (b_taken != aw_accepted) fail("responses and accepted AWs differ after the drain");
+    frame_chain = -1;
+    for (int k = 0; k < 20; k++) add_random_frame(64);
+    wait_source_empty();
+    wait_quiet();
+    check_idle();
+
+    $display("forwarded %0d beats, wrote %0d beats (%0d drained), %0d bursts (%0d split commands), %0d responses, %0d strays",
+             fwd_beats, w_beats, drained_beats, aw_accepted, splits, b_taken, strays_taken);
     $display("macro writes %0d, reads %0d, half lines %0d, half lines held %0d", sram_writes, sram_reads, half_writes, half_waits);
     if (drained_beats == 0) fail("no beat was drained");
     if (errors != 0) $fatal(1, "%0d errors", errors);

@@ -265,6 +265,7 @@ module crf_records #(
         logic       tail_flag;
         logic       timeout_flag;
         logic       finished;
+        logic       expire;
         logic [1:0] age;
         logic [7:0] generation_count;
         logic [7:0] successor;
@@ -272,7 +273,7 @@ module crf_records #(
         assign allocate = alloc_valid && next_index == 8'(r);
         assign release_record = read_valid && read_index == 8'(r);
         assign respond = response_take && response_record == 8'(r);
-        assign acknowledge = ack_valid && ack_record == 8'(r) && ack_open[r] && generation_count == ack_generation;
+        assign acknowledge = ack_valid && ack_record == 8'(r) && ack_open[r] && generation_count == ack_generation && !expire;
         assign poison = verdict_valid && verdict_corrupt && verdict_record == 8'(r);
         assign link = alloc_link && link_record == 8'(r);
 
@@ -327,13 +328,11 @@ module crf_records #(
                 if (poison) begin
                     corrupt_flag <= 1'b1;
                 end
-                // An acknowledgment taken on the fourth tick does not stop the
-                // timeout, which keeps the tag compare off the age flops.
                 if (tick && waiting[r]) begin
                     age <= age + 2'd1;
-                    if (age == 2'd3) begin
-                        timeout_flag <= 1'b1;
-                    end
+                end
+                if (expire) begin
+                    timeout_flag <= 1'b1;
                 end
             end
         end
@@ -344,6 +343,10 @@ module crf_records #(
             end
         end
 
+        // On the edge of its fourth tick the record takes no acknowledgment,
+        // so one landing then counts as stale. The tag compare stays off the
+        // timeout flag.
+        assign expire = tick && waiting[r] && age == 2'd3;
         assign finished = ack_flag | tail_flag | corrupt_flag | error_flag | timeout_flag;
         assign ready[r] = busy_flag && !picked_flag && response_flag && finished;
         assign relay_ready[r] = busy_flag && !picked_flag && response_flag && (ack_flag | tail_flag | corrupt_flag | error_flag);

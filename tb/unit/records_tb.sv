@@ -1056,6 +1056,27 @@ module records_tb;
         acknowledge(our_tag(index), 1'b0);
         settle("acknowledgment at retirement");
 
+        // Acknowledgment landing in each cycle around a record's fourth tick.
+        // Ticks come every 8 cycles; the offset counts edges from the fourth.
+        write_register(12'h008, 32'd8);
+        for (int offset = -2; offset <= 2; offset++) begin
+            allocate(15, 1'b0, 1, index);
+            respond(15, 1'b0);
+            while (m_age[index] < 3) begin
+                step();
+            end
+            // first negedge after the third tick's edge; the ack is taken at
+            // edge 8 + offset - 1 from it and lands one edge later
+            step(8 + offset - 2);
+            queue_ack(our_tag(index), offset < 0);
+            settle($sformatf("acknowledgment %0d edges from the fourth tick", offset));
+            if (m_timeout[index] != (offset >= 0)) begin
+                fail($sformatf("acknowledgment %0d edges from the fourth tick: timeout %0d", offset, m_timeout[index]));
+            end
+            expect_register(12'h010, 32'(stale_expected), $sformatf("STALE_ACKS after an acknowledgment %0d edges from the fourth tick", offset));
+        end
+        write_register(12'h008, 32'd0);
+
         // shares
         write_register(12'h600 + 12'(4 * 2), 32'd2);
         allocate(2, 1'b0, 1, first);

@@ -1201,6 +1201,8 @@ module records_tb;
                     verdict_valid = 1'b0;
                 end
             end
+            // a verdict drawn in the last cycle still has to land
+            step();
             verdict_valid = 1'b0;
             // finish every record of the round
             for (int c = 0; c < CHAIN_COUNT; c++) begin

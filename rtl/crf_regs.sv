@@ -43,7 +43,8 @@ module crf_regs #(
     logic        decode_step;   // held request copied, address decoded
     logic        bus_step;      // cycle t of an access
     logic        read_step;     // cycle t + 1
-    logic        rejected;
+    logic        rejected;      // refused at the decode step
+    logic        bus_valid;
     logic        busy;
     logic        capture;
     logic        in_map;
@@ -51,6 +52,7 @@ module crf_regs #(
     logic        refused;
     logic        epoch_marked;   // EPOCH written since the last reset
     logic        epoch_refused;
+    logic        bus_error;
     logic [11:2] word_addr;
     logic [31:0] own_rdata;
     logic        reset_copy;
@@ -126,30 +128,32 @@ module crf_regs #(
     always_ff @(posedge gated_clk) begin
         if (full_reset) begin
             decode_step <= 1'b0;
-            reg_valid   <= 1'b0;
+            bus_valid   <= 1'b0;
             bus_step    <= 1'b0;
             read_step   <= 1'b0;
         end else begin
             decode_step <= capture;
-            reg_valid   <= decode_step & in_map & ~refused & ~core_reset;
+            bus_valid   <= decode_step & in_map & ~refused & ~core_reset;
             bus_step    <= decode_step;
             read_step   <= bus_step;
         end
     end
 
-    // An access that meets the core reset in any of its cycles ends in error.
     always_ff @(posedge gated_clk) begin
         if (decode_step) begin
             rejected <= ~in_map | refused | core_reset;
-        end else if (bus_step) begin
-            rejected <= rejected | core_reset;
         end
     end
 
+    // The units apply a write at the end of the bus step unless the core is
+    // in reset then, so the error is settled in that step too. A core reset
+    // that starts in the read step leaves an applied write ending normally.
+    assign reg_valid = bus_valid & ~core_reset;
+    assign bus_error = rejected | core_reset;
+
     // EPOCH
-    // The write goes to the epoch flop of the reset control. It is held back
-    // in a cycle of core reset, as the access then ends in error.
-    assign epoch_write = reg_valid & reg_write & reg_addr == 12'h020 & reg_wstrb[0] & ~core_reset;
+    // The write goes to the epoch flop of the reset control.
+    assign epoch_write = reg_valid & reg_write & reg_addr == 12'h020 & reg_wstrb[0];
     assign epoch_value = reg_wdata[7:0];
 
     always_ff @(posedge gated_clk) begin
@@ -178,7 +182,7 @@ module crf_regs #(
         if (bus_step) begin
             response_rdata <= reg_write ? 32'd0 : own_rdata;
         end else if (read_step) begin
-            if (rejected || core_reset || reg_write) begin
+            if (response_error || reg_write) begin
                 response_rdata <= 32'd0;
             end else begin
                 response_rdata <= response_rdata | order_rdata | records_rdata | ackpath_rdata;
@@ -187,8 +191,8 @@ module crf_regs #(
     end
 
     always_ff @(posedge gated_clk) begin
-        if (read_step) begin
-            response_error <= rejected | core_reset;
+        if (bus_step) begin
+            response_error <= bus_error;
         end
     end
 

@@ -252,6 +252,8 @@ module control_tb;
     // STIMULUS
     logic [31:0] rdata;
     logic        slverr;
+    int          ended_normally;
+    int          ended_in_error;
 
     initial begin
         // Full reset from power-up.
@@ -409,6 +411,45 @@ module control_tb;
         expect_write(12'h020, 32'h00000004, 4'hF, 1'b0);
         expect_write(12'h100 + 12'(32 * (CHAIN_COUNT - 1)), 32'h00000001, 4'hF, 1'b0);
         expect_read(12'h004, 32'h00030004, 1'b0);
+
+        // EPOCH write with the core reset starting in each clk cycle of the
+        // access. A normal end means the write took effect, an error that it
+        // did not, which the epoch after the reset shows.
+        ended_normally = 0;
+        ended_in_error = 0;
+        for (int offset = 0; offset < 64; offset++) begin
+            logic [7:0] epoch_before;
+            logic [7:0] written;
+            epoch_before = epoch;
+            written = epoch_before + 8'h40;
+            fork
+                apb_access(1'b1, 12'h020, 32'(written), 4'h1, rdata, slverr);
+                begin
+                    @(posedge apb_clk);
+                    #1;
+                    repeat (offset) @(posedge clk);
+                    #0.1;
+                    rst_n = 1'b0;
+                    repeat (6) @(posedge clk);
+                    #0.1;
+                    rst_n = 1'b1;
+                end
+            join
+            @(posedge clk);
+            while (core_reset) @(posedge clk);
+            ended_normally += int'(!slverr);
+            ended_in_error += int'(slverr);
+            if (slverr) begin
+                check(epoch === epoch_before + 8'd1,
+                      $sformatf("EPOCH write ended with PSLVERR but took effect (reset %0d cycles in, epoch %h)", offset, epoch));
+            end else begin
+                // landed before the reset, which advanced it, or after
+                check(epoch === written + 8'd1 || epoch === written,
+                      $sformatf("EPOCH write ended normally but had no effect (reset %0d cycles in, epoch %h)", offset, epoch));
+            end
+        end
+        check(ended_normally > 0 && ended_in_error > 0, "EPOCH writes around a core reset did not end both ways");
+        expect_write(12'h020, 32'h00000010, 4'h1, 1'b0);
 
         // Scan mode hands the raw resets straight through.
         scan_mode = 1'b1;

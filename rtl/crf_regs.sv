@@ -52,6 +52,7 @@ module crf_regs #(
     logic        refused;
     logic        epoch_marked;   // EPOCH written since the last reset
     logic        epoch_refused;
+    logic        epoch_access;
     logic        bus_error;
     logic [11:2] word_addr;
     logic [31:0] own_rdata;
@@ -118,11 +119,7 @@ module crf_regs #(
     // starts until software has set a fresh epoch.
     assign control_write = reg_write & reg_addr >= CHAIN_BASE & reg_addr < CHAIN_END & reg_addr[4:0] == 5'd0
                          & reg_wstrb[0] & (reg_wdata[0] | reg_wdata[2]);
-    assign refused = control_write & ~epoch_marked | epoch_refused;
-
-    // A new epoch while records are allocated would leave their
-    // acknowledgments stale, so the write is taken only with every record free.
-    assign epoch_refused = reg_write & reg_addr == 12'h020 & reg_wstrb[0] & free_count != 9'd256;
+    assign refused = control_write & ~epoch_marked;
 
     // ACCESS STEPS
     always_ff @(posedge gated_clk) begin
@@ -149,11 +146,17 @@ module crf_regs #(
     // in reset then, so the error is settled in that step too. A core reset
     // that starts in the read step leaves an applied write ending normally.
     assign reg_valid = bus_valid & ~core_reset;
-    assign bus_error = rejected | core_reset;
+    assign bus_error = rejected | core_reset | epoch_refused;
 
     // EPOCH
-    // The write goes to the epoch flop of the reset control.
-    assign epoch_write = reg_valid & reg_write & reg_addr == 12'h020 & reg_wstrb[0];
+    // A new epoch while records are allocated would leave their
+    // acknowledgments stale, so the write is taken only with every record
+    // free. The free count of the bus step covers every allocation up to its
+    // start, and a header accepted at the edge that writes the epoch takes
+    // the new one into its tag.
+    assign epoch_access = reg_valid & reg_write & reg_addr == 12'h020 & reg_wstrb[0];
+    assign epoch_refused = epoch_access & free_count != 9'd256;
+    assign epoch_write = epoch_access & free_count == 9'd256;
     assign epoch_value = reg_wdata[7:0];
 
     always_ff @(posedge gated_clk) begin

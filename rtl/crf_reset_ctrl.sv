@@ -12,7 +12,8 @@ module crf_reset_ctrl (
     output logic       full_reset,
     output logic       apb_reset,
     output logic       port_run,
-    output logic [7:0] epoch
+    output logic [7:0] epoch,
+    output logic [7:0] tag_epoch
 );
 
     logic reset_request;  // rst_n seen on clk
@@ -75,5 +76,10 @@ module crf_reset_ctrl (
             epoch <= epoch + 8'd1;
         end
     end
+
+    // An EPOCH write is judged against the free count of the cycle before it
+    // lands, so a header accepted at the edge that writes the epoch takes the
+    // new one into its tag.
+    assign tag_epoch = epoch_write ? epoch_value : epoch;
 
 endmodule

@@ -81,6 +81,7 @@ module rotuma_crf #(
     logic       apb_reset;
     logic       port_run;
     logic [7:0] epoch;
+    logic [7:0] tag_epoch;
     logic       epoch_write;
     logic [7:0] epoch_value;
     logic       drain_busy;
@@ -204,7 +205,7 @@ module rotuma_crf #(
         .quota_ok         (quota_ok),
         .next_index       (next_index),
         .next_generation  (next_generation),
-        .epoch            (epoch),
+        .epoch            (tag_epoch),
         .lookup_chain     (lookup_chain),
         .lookup_enable    (lookup_enable),
         .lookup_tail      (lookup_tail),
@@ -444,7 +445,8 @@ module rotuma_crf #(
         .full_reset  (full_reset),
         .apb_reset   (apb_reset),
         .port_run    (port_run),
-        .epoch       (epoch)
+        .epoch       (epoch),
+        .tag_epoch   (tag_epoch)
     );
 
     crf_apb u_apb (

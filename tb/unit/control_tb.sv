@@ -49,6 +49,7 @@ module control_tb;
     logic [3:0]  reg_wstrb;
     logic [31:0] unit_rdata;
     logic [31:0] unit_register;
+    logic [7:0]  ingress_epoch;   // the epoch that the front end puts into a tag
 
     int errors = 0;
     int bus_strobes = 0;
@@ -70,7 +71,8 @@ module control_tb;
         .full_reset  (full_reset),
         .apb_reset   (apb_reset),
         .port_run    (port_run),
-        .epoch       (epoch)
+        .epoch       (epoch),
+        .tag_epoch   (ingress_epoch)
     );
 
     crf_apb u_apb (
@@ -450,6 +452,39 @@ module control_tb;
         end
         check(ended_normally > 0 && ended_in_error > 0, "EPOCH writes around a core reset did not end both ways");
         expect_write(12'h020, 32'h00000010, 4'h1, 1'b0);
+
+        // A header accepted in each clk cycle around an EPOCH write. A write
+        // that ends normally must leave no record with the old epoch in its tag.
+        ended_normally = 0;
+        ended_in_error = 0;
+        for (int offset = 0; offset < 80; offset++) begin
+            logic [7:0] epoch_before;
+            logic [7:0] written;
+            logic [7:0] tag_epoch;
+            epoch_before = epoch;
+            written = epoch_before + 8'd1;
+            fork
+                apb_access(1'b1, 12'h020, 32'(written), 4'h1, rdata, slverr);
+                begin
+                    @(posedge apb_clk);
+                    #1;
+                    repeat (offset) @(posedge clk);
+                    tag_epoch = ingress_epoch;
+                    free_count <= free_count - 9'd1;
+                end
+            join
+            ended_normally += int'(!slverr);
+            ended_in_error += int'(slverr);
+            if (slverr) begin
+                check(epoch === epoch_before, $sformatf("refused EPOCH write took effect (header %0d cycles in)", offset));
+            end else begin
+                check(epoch === written, $sformatf("EPOCH write ended normally but had no effect (header %0d cycles in)", offset));
+                check(tag_epoch === written,
+                      $sformatf("EPOCH write ended normally with a record of epoch %h allocated (header %0d cycles in)", tag_epoch, offset));
+            end
+            free_count = 9'd256;
+        end
+        check(ended_normally > 0 && ended_in_error > 0, "EPOCH writes around an allocation did not end both ways");
 
         // Scan mode hands the raw resets straight through.
         scan_mode = 1'b1;

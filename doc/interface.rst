@@ -526,8 +526,9 @@ Where requests meet
    * - acknowledgment for a record that has timed out or been picked for
        retirement
      - dropped and counted as stale
-   * - acknowledgment for a record with a write error, up to the cycle the
-       record is picked for retirement (also after its last response is in)
+   * - acknowledgment for a record with a write error, up to the edge at
+       which the record is picked for retirement (also after its last
+       response is in)
      - taken; the record retires with status write error and no
        acknowledgment upstream
    * - chain stop (error or timeout) and an acceptance of the same chain in
@@ -541,7 +542,10 @@ Where requests meet
    * - write response on the edge at which the core enters reset
      - counted by the drain, never by a record
    * - APB access one cycle before a core reset
-     - the order is free: it completes normally or with PSLVERR
+     - the order is free: it completes normally, or with PSLVERR and no
+       effect
+   * - header acceptance on the edge at which an ``EPOCH`` write lands
+     - the write takes effect; the record carries the new epoch
 
 Resets
 ------
@@ -680,7 +684,7 @@ field ignores writes, and bits that no field names read 0 and ignore writes.
      - ``STRAY_RESPONSES``
      - RO
      - 0
-     - write responses with no outstanding burst
+     - write responses for a chain that is owed none
    * - 0x018
      - ``BAD_CHAIN``
      - RO
@@ -781,7 +785,7 @@ holds a header before stage 3, so its order check runs when it reaches stage
      - ``rx_`` handshake, beat into the skid buffer
      - same
    * - E1
-     - stage 1: beat registered; pad beats are inserted here
+     - stage 1: beat registered
      - same
    * - E2
      - stage 2: header decoded, chain context copied, address formed, CRC
@@ -793,7 +797,8 @@ holds a header before stage 3, so its order check runs when it reaches stage
      - same
    * - E4
      - stage 4: an accepted header has its record and has advanced its
-       chain; a last beat's verdict is known, so poison is set
+       chain; a last beat's verdict is known, so poison is set; pad beats of
+       an accepted frame that ended early enter here while stage 3 holds
      - same
    * - E5
      - beat (a header rewritten) into the line register

@@ -142,14 +142,18 @@ Front-end pipeline
 
 The front end is a four-stage pipeline behind a two-entry skid buffer. The
 skid buffer takes the ``rx_`` handshake and lets ``rx_tready`` be a register.
-A beat leaves the skid buffer into stage 1 only when both line buffers have
-room for it and for every beat already in stages 1 to 4, and the local write
-queue has room for a header. Stages 1 and 2 move every cycle that stage 3
-moves.
+That register rises only while the registered free counts of both line
+buffers cover every beat held in the skid buffer and stages 1 to 4, a pad
+beat about to be made, the beat taken at this edge and one more, and the
+local write queue's free entries cover every header held and one more.
+Room is therefore decided before the handshake, and a beat that is taken
+always moves on. The next beat may
+be a header, so payload beats also wait while the local write queue is full.
+Stages 1 and 2 move every cycle that stage 3 moves.
 
-- Stage 1 registers the beat. A pad beat is made here when a frame must be
-  closed (see the interface specification), and the skid buffer holds its
-  beat meanwhile.
+- Stage 1 registers the beat. A frame that ends early (``tlast`` before its
+  length, or a start of frame inside the body) is closed here at once, and
+  the number of missing beats travels with the beat that showed the end.
 - Stage 2 decodes a header, copies the chain's base, successor, enable and
   tail flags, forms the local address and checks it for overflow and a 4 KB
   crossing. The CRC unit forms the partial of the beat.
@@ -158,6 +162,11 @@ moves.
   share: when either is missing, stage 3 holds and stages 1 and 2 and the
   skid buffer hold behind it. The CRC state takes the partial, and at a last
   beat it is compared with the digest.
+- When a frame of an accepted header ended early, stage 3 makes its pad
+  beats into stage 4, one a cycle, and holds itself and everything behind it
+  meanwhile. The last pad beat gives the corrupt verdict, so the chain stops
+  before a following header is judged. A rejected header's frame gets no pad
+  beats, so a discard never holds the input.
 - At the edge that ends stage 3, an accepted header allocates its record,
   advances the expected sequence and counts. A corrupt last beat stops its
   chain at the same edge. The next header of the chain is therefore judged
@@ -201,8 +210,8 @@ last beat and the next frame's header.
   output register waits on a stalled successor. The placement buffer has the
   same queue ahead of its W register.
 - The placement buffer keeps an eight-entry local write queue. The front end
-  counts headers in stages 1 to 3 against its free entries, so it never
-  overflows.
+  counts headers in the skid buffer and stages 1 to 3 against its free
+  entries, so it never overflows.
 
 Record manager
 --------------
@@ -322,9 +331,10 @@ register bus where it owns registers.
    * - ``stop_valid``, ``stop_chain[7:0]``, ``stop_cause[1:0]``
      - from records
      - stop a chain for a write error (2) or timeout (3)
-   * - ``epoch[7:0]``
+   * - ``tag_epoch[7:0]``
      - from reset control
-     - current reset epoch
+     - the epoch an accepted header puts into its tag: the current epoch, or
+       the written value in the cycle an ``EPOCH`` write lands
 
 .. list-table:: Other internal signals
    :header-rows: 1
@@ -377,14 +387,24 @@ window could let the fabric take a beat that the drain does not count.
 drain has work, and gates the stream valid and ready outputs with the
 synchroniser's output one cycle ahead of the core reset, so no stream transfer
 is taken on the edge at which the core enters reset. The AXI4 outputs are not
-gated: the drain holds an offered AW or W until it is accepted. The request
-responder in ``crf_regs`` runs through a core reset and answers with PSLVERR
-meanwhile, so no APB access hangs. The full reset is ``rst_n`` and
+gated: the drain holds an offered AW or W until it is accepted. The placement
+buffer counts the responses owed to each chain from the write command on (one
+or two by the 4 KB split, as the records count them), takes one off only for
+a response that the chain is owed, and counts the bursts not yet offered. A
+core reset takes those bursts off, since their AWs are dropped, and the drain
+is done when no response is owed. Strays and responses that come before
+their AW therefore leave the count exact. The request responder in
+``crf_regs`` runs through a core reset and answers with PSLVERR meanwhile, so
+no APB access hangs. It decides an access's error in the register bus step
+that applies or refuses the write, so PSLVERR always means no effect. The full reset is ``rst_n`` and
 ``apb_rst_n`` low together, synchronised to ``clk``; it clears the drain, the
 epoch, the ``EPOCH`` written mark and the responder. Until the mark is set
 again, ``crf_regs`` refuses a ``CTRL`` write that sets ``enable`` or
 ``active`` before it reaches the register bus. An ``EPOCH`` write goes to the
-epoch flop in ``crf_reset_ctrl``, which a core reset alone still advances.
+epoch flop in ``crf_reset_ctrl``, which a core reset alone still advances. It
+is refused in the register bus step when the free count, which covers every
+allocation up to that cycle, shows a record allocated. A header accepted on
+the edge at which the write lands takes the written epoch into its tag.
 
 In ``scan_mode`` each synchroniser's output is replaced by its raw reset pin,
 so the tester controls the resets. Two timing modes are signed off:

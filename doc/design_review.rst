@@ -1081,3 +1081,116 @@ the paragraph on unit-level gates. The rows say how each case was answered.
        the placed netlist, which has no copies yet, and the own equivalence
        job on the routed netlist ended without an answer.
      - plan, scan and clock gating; release 1.3 record
+
+Review of the repaired front end and drain
+------------------------------------------
+
+A reader with only the statement of work and the plan worked cases through
+the changed parts of the plan: the room rule of ``rx_tready``, pad beats in
+stage 3 for accepted frames only, the local write queue count, the owed
+responses and the drain, the register responder's error and the ``EPOCH``
+refusal. The cases that came out correct were back-to-back 4 KB frames at
+line rate, a full local write queue with a frame in mid-payload, a split
+frame reset between its two AWs, an AW offered but not accepted at the reset,
+a stray for a chain owed nothing, a header of the same chain after an early
+end, and an ``EPOCH`` write with a header accepted before it, on its landing
+edge and after it. The rows say how each finding was answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - Pad beats seemed unchecked against line buffer room, so a long pad
+       run could overflow a buffer held by a stalled successor.
+     - serious
+     - The RTL holds each pad beat until both buffers have room for it and
+       every beat held. The plan now says so.
+     - plan, front-end pipeline; front-end unit bench (room short at line
+       rate); ``discard_stall``
+   * - N2
+     - The local write queue rule left out a header taken at this edge.
+     - serious
+     - The RTL counts it. The plan's sentence was incomplete and now names
+       it.
+     - plan, front-end pipeline; ``room``
+   * - N3
+     - A response for a chain that owes one for a burst not yet offered
+       lowers the count, and the reset's subtraction could then end the
+       drain early or wrap below zero.
+     - serious
+     - The subtraction stops at zero, so the drain never waits for ever. A
+       response for a chain that is owed one is taken as its next, as the
+       interface specification says of a response before its AW, which is a
+       fabric fault; the later response of that burst is then a response the
+       unit no longer owes, and is handled as the specification allows.
+     - plan, clocks, resets and modes; ``drain_count`` (case B); buffer
+       unit bench
+   * - N4
+     - The plan did not say how a response or a command on the reset edge
+       is counted, or what drives ``axi_bready`` in the drain.
+     - serious
+     - A response taken on the edge at which the core enters reset is
+       counted by the drain, a command of the cycle before it is counted
+       and then taken off as not offered, and ``axi_bready`` comes from the
+       pacing flop, which a core reset holds high. The plan now says so.
+     - plan, clocks, resets and modes; ``core_reset``; ``drain_count``
+   * - N5
+     - The changed text did not require the drain to finish the W beats of
+       an offered or accepted AW.
+     - serious
+     - The drain sends them with WSTRB zero, as before. The plan now says
+       so next to the count.
+     - plan, clocks, resets and modes; ``core_reset``
+   * - N6
+     - A write applied in the step before a core reset's first edge could
+       be lost to the reset while ending normally.
+     - serious
+     - Not a fault: the resets are synchronous, so the write is applied at
+       the first edge and the reset acts from the next one. A register that
+       the core reset clears was written and then cleared, and ``EPOCH`` is
+       written and then advanced; both end normally, as the interface
+       specification says of an access one cycle before a core reset.
+     - ``epoch_reset``; control unit bench
+   * - N7
+     - The tag's epoch was not said to follow only a write that is taken.
+     - minor
+     - One signal, set only for a write with ``apb_pstrb`` bit 0 that is
+       not refused, loads the epoch and selects it for the tag. The plan
+       now names it.
+     - plan, clocks, resets and modes; ``epoch_race``
+   * - N8
+     - The refusal named no signals.
+     - minor
+     - The plan names ``free_count`` and ``epoch_write``.
+     - plan, clocks, resets and modes
+   * - N9
+     - A truncating header that ends early itself needs two counts of
+       missing beats, and a header waiting behind pads was not said to wait
+       unjudged.
+     - minor
+     - The RTL carries both counts and judges no header while pads are owed
+       before it. The plan now says so.
+     - plan, front-end pipeline; front-end unit bench
+   * - N10
+     - Beats taken behind pad beats wait longer than 10 cycles.
+     - minor
+     - The interface specification excepts them from the bound, as it
+       excepts a header waiting for a record or its share.
+     - interface specification, latency and throughput
+   * - N11
+     - The plan did not say when a local write queue entry is freed.
+     - minor
+     - When its last AW is loaded. The plan now says so.
+     - plan, line buffers
+   * - N12
+     - Beats of a rejected frame still count against buffer room, so "a
+       discard never holds the input" was too strong.
+     - minor
+     - Reworded: a rejected frame never holds the input for missing beats.
+     - plan, front-end pipeline

@@ -69,9 +69,10 @@ Size
 ----
 
 The planned 50,000 cells rested on about 16,000 flops at some three cells a
-flop. The RTL holds 21,800 flops, and synthesis gives about four cells a flop,
-because nearly every register has a load enable (a register-level clock gate
-or a multiplexer) and the wide buses get repeaters. Our estimate is therefore
+flop. The RTL holds about 22,000 flops (21,956 in synthesis), and synthesis
+gives about four cells a flop, because nearly every register has a load
+enable (a register-level clock gate or a multiplexer) and the wide buses get
+repeaters. Our estimate is therefore
 86,000 synthesized cells, and about 110,000 placed once taps, port buffers,
 hold buffers and the clock tree are in. The table gives the count by unit
 from ``make synth-units`` on the RTL after the review of the frozen design
@@ -145,15 +146,18 @@ skid buffer takes the ``rx_`` handshake and lets ``rx_tready`` be a register.
 That register rises only while the registered free counts of both line
 buffers cover every beat held in the skid buffer and stages 1 to 4, a pad
 beat about to be made, the beat taken at this edge and one more, and the
-local write queue's free entries cover every header held and one more.
+local write queue's free entries cover every header held, the beat taken at
+this edge if it is a header, and one more.
 Room is therefore decided before the handshake, and a beat that is taken
 always moves on. The next beat may
 be a header, so payload beats also wait while the local write queue is full.
 Stages 1 and 2 move every cycle that stage 3 moves.
 
 - Stage 1 registers the beat. A frame that ends early (``tlast`` before its
-  length, or a start of frame inside the body) is closed here at once, and
-  the number of missing beats travels with the beat that showed the end.
+  length, or a start of frame inside the body) is closed here at once. The
+  beat that showed the end carries the number of beats missing before it (a
+  truncating header) and after it (an early ``tlast``, or a header with
+  ``tlast``), so a truncating header that ends early itself carries both.
 - Stage 2 decodes a header, copies the chain's base, successor, enable and
   tail flags, forms the local address and checks it for overflow and a 4 KB
   crossing. The CRC unit forms the partial of the beat.
@@ -164,9 +168,11 @@ Stages 1 and 2 move every cycle that stage 3 moves.
   beat it is compared with the digest.
 - When a frame of an accepted header ended early, stage 3 makes its pad
   beats into stage 4, one a cycle, and holds itself and everything behind it
-  meanwhile. The last pad beat gives the corrupt verdict, so the chain stops
-  before a following header is judged. A rejected header's frame gets no pad
-  beats, so a discard never holds the input.
+  meanwhile. Each pad beat waits until both line buffers have room for it
+  and for every beat held. A header in stage 3 is not judged while pads are
+  owed before it, and the last pad beat gives the corrupt verdict, so the
+  chain stops before that header is judged. A rejected header's frame gets
+  no pad beats, so it never holds the input for missing beats.
 - At the edge that ends stage 3, an accepted header allocates its record,
   advances the expected sequence and counts. A corrupt last beat stops its
   chain at the same edge. The next header of the chain is therefore judged
@@ -209,9 +215,9 @@ last beat and the next frame's header.
   entries behind its output register: a read can bring two beats while the
   output register waits on a stalled successor. The placement buffer has the
   same queue ahead of its W register.
-- The placement buffer keeps an eight-entry local write queue. The front end
-  counts headers in the skid buffer and stages 1 to 3 against its free
-  entries, so it never overflows.
+- The placement buffer keeps an eight-entry local write queue. An entry is
+  freed when its last AW is loaded. The front end counts headers in the skid
+  buffer and stages 1 to 3 against its free entries, so it never overflows.
 
 Record manager
 --------------
@@ -387,13 +393,17 @@ window could let the fabric take a beat that the drain does not count.
 drain has work, and gates the stream valid and ready outputs with the
 synchroniser's output one cycle ahead of the core reset, so no stream transfer
 is taken on the edge at which the core enters reset. The AXI4 outputs are not
-gated: the drain holds an offered AW or W until it is accepted. The placement
-buffer counts the responses owed to each chain from the write command on (one
-or two by the 4 KB split, as the records count them), takes one off only for
-a response that the chain is owed, and counts the bursts not yet offered. A
-core reset takes those bursts off, since their AWs are dropped, and the drain
-is done when no response is owed. Strays and responses that come before
-their AW therefore leave the count exact. The request responder in
+gated: the drain holds an offered AW or W until it is accepted, and sends
+every W beat not yet offered of an offered or accepted AW with WSTRB zero.
+The placement buffer counts the responses owed to each chain from the write
+command on (one or two by the 4 KB split, as the records count them), takes
+one off only for a response that the chain is owed, and counts the bursts not
+yet offered. A core reset takes those bursts off, never below zero, since
+their AWs are dropped, and the drain is done when no response is owed. A
+response taken on the edge at which the core enters reset is counted by the
+drain. Strays and responses that come before their AW therefore leave the
+count exact. ``axi_bready`` comes from the pacing flop of the record manager,
+which a core reset holds high. The request responder in
 ``crf_regs`` runs through a core reset and answers with PSLVERR meanwhile, so
 no APB access hangs. It decides an access's error in the register bus step
 that applies or refuses the write, so PSLVERR always means no effect. The full reset is ``rst_n`` and
@@ -402,9 +412,12 @@ epoch, the ``EPOCH`` written mark and the responder. Until the mark is set
 again, ``crf_regs`` refuses a ``CTRL`` write that sets ``enable`` or
 ``active`` before it reaches the register bus. An ``EPOCH`` write goes to the
 epoch flop in ``crf_reset_ctrl``, which a core reset alone still advances. It
-is refused in the register bus step when the free count, which covers every
-allocation up to that cycle, shows a record allocated. A header accepted on
-the edge at which the write lands takes the written epoch into its tag.
+is refused in the register bus step when the records' free count
+(``free_count``), which covers every allocation up to that cycle, shows a
+record allocated. One signal (``epoch_write``), set only for a write with
+``apb_pstrb`` bit 0 that is not refused, loads the epoch flop and the
+written mark and selects the written epoch for the tag, so a header accepted
+on the edge at which the write lands takes the new epoch.
 
 In ``scan_mode`` each synchroniser's output is replaced by its raw reset pin,
 so the tester controls the resets. Two timing modes are signed off:
@@ -652,7 +665,7 @@ extractor had read that path 4.5 ps better. The 10 ps keep room for the top's
 flat timing, which may read a block's hold a few ps lower.
 
 Power is judged at the typical corner. Flops stay off SLVT, since an SLVT
-flop leaks a hundred times what an RVT one does and there are 21,800 of them.
+flop leaks a hundred times what an RVT one does and there are about 22,000 of them.
 The clock cells are SLVT. In the typical Liberty an SLVT ICGx2 leaks 18 nW
 and an SLVT BUFx16f 51 nW. The 3,415 gates and 1,005 tree buffers of release
 1.3 (703 of them BUFx4f) leak at most 0.11 mW, counting every buffer at the

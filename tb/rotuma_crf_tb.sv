@@ -3823,6 +3823,93 @@ module rotuma_crf_tb;
     check_counters(1);
   endtask
 
+  // Case C: three responses owed on one chain, the last two for a frame
+  // split at a 4 KB boundary, held by the fabric across a core reset. Answered
+  // traffic on the same chain goes first, so in the second round the counts
+  // have moved since the first reset.
+  task automatic drain_owed_on_chain(int chain, int round);
+    localparam int OWED = 3;
+    tb_burst burst;
+    string where;
+    int reset_edges;
+    int waited;
+    int edges;
+    bit left;
+
+    case_begin();
+    where = $sformatf("chain %0d, %s core reset", chain, pick(round == 0, "first", "second"));
+    reset_edges = (round == 0) ? 12 : 6;
+    configure_chain(chain, 1'b0, 8, 48'h0000_4000_0000 + (48'(chain) << 24));
+    tick(20);
+
+    // answered traffic
+    void'(send(chain, 2, 48'h2000));
+    void'(send(chain, 3, 48'h2FC0));
+    wait_rx_empty();
+    wait_quiet();
+
+    // held traffic
+    b_hold = 1'b1;
+    void'(send(chain, 1, 48'h0000));
+    void'(send(chain, 2, 48'h0FC0));
+    waited = 0;
+    while (!(b_done[chain].size() == OWED && w_pending.size() == 0 && outstanding_bursts == OWED) && waited < 2000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 2000) begin
+      case_fail($sformatf("drain: %s: the %0d held bursts were not written", where, OWED));
+      b_hold = 1'b0;
+      wait_quiet();
+      return;
+    end
+    tick(10);
+
+    // reset with every response owed
+    rst_n = 1'b0;
+    for (edges = 1; edges <= reset_edges; edges++) begin
+      tick();
+      if (edges >= 5 && axi_bready !== 1'b1) begin
+        case_fail($sformatf("drain: %s: axi_bready %b %0d edges after rst_n fell with %0d responses owed",
+                            where, axi_bready, edges, OWED));
+        break;
+      end
+    end
+    rst_n = 1'b1;
+    left = 1'b0;
+    for (edges = 1; edges <= 60 && !left; edges++) begin
+      tick();
+      if (axi_bready !== 1'b1) begin
+        case_fail($sformatf("drain: %s: axi_bready %b %0d edges after rst_n rose with %0d responses owed",
+                            where, axi_bready, edges, OWED));
+        break;
+      end
+      left = rx_tready === 1'b1 || ack_in_tready === 1'b1;
+    end
+    if (left)
+      case_fail($sformatf("drain: %s: core left reset %0d edges after rst_n rose with all %0d write responses of the chain owed",
+                          where, edges - 1, OWED));
+
+    // responses one at a time
+    for (int n = 0; n < OWED && !left; n++) begin
+      burst = b_done[chain].pop_front();
+      b_done_total--;
+      offer_response(8'(chain), burst);
+      if (n == OWED - 1)
+        break;
+      for (edges = 1; edges <= 20 && !left; edges++) begin
+        tick();
+        left = rx_tready === 1'b1 || ack_in_tready === 1'b1;
+      end
+      if (left)
+        case_fail($sformatf("drain: %s: core left reset with %0d of %0d write responses of the chain still owed",
+                            where, OWED - 1 - n, OWED));
+    end
+    b_hold = 1'b0;
+    wait_core_running();
+    wait_quiet();
+  endtask
+
   task automatic test_drain_count();
     int edges;
 
@@ -3854,6 +3941,22 @@ module rotuma_crf_tb;
     start_run();
     drain_after_early_response(1'b0);
     case_summary("drain", 4);
+
+    // owed responses on every chain
+    start_run();
+    case_failures = 0;
+    case_messages = 0;
+    for (int c = 0; c < CHAIN_COUNT; c++) begin
+      drain_owed_on_chain(c, 0);
+      drain_owed_on_chain(c, 1);
+      configure_chain(c, 1'b0, 8);
+      void'(send(c, 2, random_offset(64)));
+      wait_rx_empty();
+      wait_quiet();
+      check_counters();
+    end
+    check_image();
+    case_summary("drain on every chain", 2 * CHAIN_COUNT);
   endtask
 
   // BEATS TAKEN WHILE THE LOCAL WRITE IS HELD

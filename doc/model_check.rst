@@ -99,17 +99,24 @@ Front-end pipeline model
 ``model/crf_order_pipeline.m`` is the ingress front end at one rule per clock
 edge: the two-entry skid buffer with ``rx_tready`` high while it has room,
 and stages 1 to 3. Stage 4 never holds, so beats are checked as they enter
-it. Stage 1 makes pad beats for early ``tlast`` and truncation, marks a
-late ``tlast`` and drops the beats after it. Stage 3 checks the header
-against the live expected sequence and active flag, holds for no free record
-or no share, and at its ending edge allocates, advances the expected sequence
-and stops the chain on a corrupt last beat. Stages 1 and 2 and the skid buffer
-move only with stage 3, and stage 1 also waits for line buffer room.
+it. Stage 1 closes a frame that ends early at once and puts the count of
+missing beats on the beat that showed the end, marks a late ``tlast`` and
+drops the beats after it, also while the stages hold. Stage 3 judges the
+header against the live expected sequence and active flag, holds for no free
+record or no share, and at its ending edge allocates, advances the expected
+sequence and stops the chain on a corrupt last beat. For an accepted frame
+that ended early it makes the pad beats, one an edge with line buffer room,
+and holds meanwhile. Pads owed before a header come first, and the last pad
+stops the chain before that header is judged. A discarded frame gets no
+pads. Stages 1 and 2 and the skid buffer move only with stage 3, and stage 1
+also waits for line buffer room.
 
 Each edge can also carry one event: a record freed, a stop of chain 0 from
-the record side (write error or timeout), or a register write to chain 0's
-expected sequence or ``active`` bit. A register write wins over the
-acceptance at the same edge, and a stop wins over a write of ``active``.
+the record side (write error or timeout), a write of chain 0's ``EXPECTED``
+or a restart through its ``CTRL``. Register writes land at any edge, also
+beside an acceptance or during a share or pad hold, with one write
+outstanding at a time (see the sizes below). A register write wins over the
+acceptance at the same edge, and a stop wins over a restart.
 
 A reference at the rx port judges every header as the interface rules do,
 against the context left by all earlier frames. The model checks:
@@ -120,9 +127,18 @@ against the context left by all earlier frames. The model checks:
 - headers are decided in arrival order, once each;
 - the beats leaving stage 3 are, for each accepted frame, the header and its
   payload beats in order up to the header's length, the last with ``tlast``,
-  pads only after the real beats, and nothing of a discarded frame;
-- stage 3 holds only while a record is held, so the record side can always
-  release it. This is the deadlock argument, since every other stage moves
+  pads only after the real beats with the last pad poisoned, and nothing of a
+  discarded frame; pads are owed only for an accepted frame;
+- after every edge, ``EXPECTED`` holds the value written at that edge, or
+  else the value before it advanced by one if a header of the chain was
+  accepted, or else the value before it. A header that was in flight when a
+  write landed may also be accepted without moving ``EXPECTED``, as if it
+  had been judged before the write. So no write is lost to an acceptance;
+- after every edge, ``active`` is clear if a stop came at that edge, else
+  what a restart at that edge wrote, else what it was;
+- stage 3 holds for a record only while a record is held, so the record side
+  can always release it. Pad holds end with line buffer room, one pad an
+  edge. This is the deadlock argument, since every other stage moves
   whenever stage 3 does and the line buffers have room. It is an invariant
   and not a liveness check: rumur's liveness pass ran past five minutes even
   with frames of one payload beat.
@@ -130,7 +146,12 @@ against the context left by all earlier frames. The model checks:
 A register write or a record-side stop makes the order free for frames of
 that chain already in the pipeline (interface specification, "Where requests
 meet"). The reference then stops judging that chain until none of its beats
-is in flight, and takes the live context again.
+is in flight, and takes the live context again. Meanwhile each header of the
+chain in flight notes whether it passes or fails the context just before
+the write or stop lands and after every edge that follows, and its verdict
+must be one it has seen. A header is therefore judged against the old or the
+new value, never a value the chain did not hold while the header was in
+flight.
 
 .. list-table:: Pipeline model sizes
    :header-rows: 1
@@ -147,14 +168,21 @@ is in flight, and takes the live context again.
      - 1
    * - skid buffer
      - 2 entries
+   * - ``EXPECTED`` writes
+     - the current value + 1 (the next header passes) or + 2 (none passes)
+   * - register writes outstanding
+     - 1; the source sends no chain 0 header until the chain is quiet again
+   * - headers with ``tlast``
+     - none (``LAST_HEADERS`` 0)
 
 Results
 -------
 
-The runs below are from ``make model`` on two threads (``-O2 -mcx16``).
-Compiling each checker takes about a minute more, and the whole target about
-ten minutes. The pair without shares stops at its first error, so its counts
-vary a little between runs.
+The runs below are from ``make model`` on the commit that brings this table,
+on two threads (``-O2 -mcx16``). Compiling each checker takes about a minute
+more, and the whole target about fifteen minutes; the pipeline model has a
+limit of 900 s, the others 300 s. The pair without shares stops at its first
+error, so its counts vary a little between runs.
 
 .. list-table::
    :header-rows: 1
@@ -167,12 +195,12 @@ vary a little between runs.
    * - message model
      - 2,656,488
      - 13,696,729
-     - 74 s
+     - 69 s
      - no error
    * - message model, shares off
      - 5,749,440
      - 31,334,738
-     - 167 s
+     - 142 s
      - no error
    * - pair with shares and source rule
      - 54,513
@@ -180,14 +208,14 @@ vary a little between runs.
      - 1 s
      - no error
    * - pair without them
-     - about 49,000
-     - about 153,000
+     - about 48,000
+     - about 152,000
      - 1 s
      - deadlock, as expected
    * - front-end pipeline
-     - 2,079,179
-     - 40,287,302
-     - 120 s
+     - 8,288,267
+     - 90,558,122
+     - 383 s
      - no error
 
 To see that the checks can fail, we also ran two changed copies once. With
@@ -197,7 +225,15 @@ forwarded, its write fails, the successor acknowledges it, a core reset
 drains the fabric, software restarts chain 0, frame 1 is accepted into record
 0 with generation 0, and the old acknowledgment is then taken for it. With
 the corrupt verdict not stopping the chain, the pipeline model reports a
-verdict that differs from the reference.
+verdict that differs from the reference. With the sequence compared in stage
+2 and the result held to stage 3, as the front end did before, it reports
+"write of EXPECTED lost to an acceptance" after 13,813 states: chain 0
+headers are taken back to back, the first, with sequence 0, passes the
+compare as it leaves stage 2 with ``EXPECTED`` at 0, software writes 2 at
+that same edge,
+and at the next edge stage 3 accepts the header on the held result and sets
+``EXPECTED`` to 1. The repaired pipeline judges that header against 2 and
+discards it.
 
 Counterexample
 --------------
@@ -268,9 +304,18 @@ What the models leave out
   five minutes (over 10 million states at the limit). A 2-beat frame is the
   only way to get an early ``tlast`` with a pad after a real beat, so that
   case rests on the testbench.
-- Register writes to a running chain, and events on chain 1, in the pipeline
-  model. Records are freed only while a header is in stage 3, and record-side
-  stops come only while a header is in stage 2 or 3.
+- In the pipeline model: events on chain 1; more than one register write
+  outstanding, and new chain 0 headers while one is; writes of ``EXPECTED``
+  to the value it holds or to + 3, byte-masked writes, and a software clear
+  of ``active``. Records are freed only while a header is in stage 3, and
+  record-side stops come only while a header is in stage 2 or 3.
+- Headers with ``tlast`` in the pipeline model, so with frames of one beat
+  no pads are owed after a beat. With one chain 0 header with ``tlast``
+  (``LAST_HEADERS`` 1) the run passed 14 million states in six and a half
+  minutes without an error and was stopped. Pads before a truncating header
+  are covered.
+- The room logic of ``rx_tready``. The model takes line buffer room as a free
+  choice at each edge, and ``rx_tready`` as skid buffer room.
 - ``enable``, ``tail`` and the address check, which stage 2 copies and which
   the order check does not read from the live flops.
 - The ack-out register, the completion queue and their back pressure. A

@@ -3,7 +3,8 @@ const
   CHAIN_COUNT : 2;
   SEQUENCES : 4;           -- sequence numbers mod 4
   MAX_LENGTH : 1;          -- payload beats, 2 runs past five minutes
-  HEADERS : CHAIN_COUNT * 2 * MAX_LENGTH;
+  LAST_HEADERS : 0;        -- chain 0 headers with tlast, 1 runs past six minutes
+  HEADERS : CHAIN_COUNT * 2 * MAX_LENGTH + LAST_HEADERS;
   RECORD_COUNT : 2;
   SKID_DEPTH : 2;
   FRAME_IDS : 2;           -- ghost frame numbers mod 2
@@ -14,6 +15,7 @@ type
   Sequence : 0..SEQUENCES-1;
   Length : 1..MAX_LENGTH;
   BeatIndex : 0..MAX_LENGTH;
+  PadCount : 0..MAX_LENGTH;
   FrameId : 0..FRAME_IDS-1;
   Held : 0..RECORD_COUNT;
 
@@ -24,10 +26,13 @@ type
     length : Length;
     last : boolean;        -- rx_tlast, then the forwarded tlast from stage 1
     bad : boolean;         -- poison or digest mismatch
-    pad : boolean;
+    pads_before : PadCount;
+    pads_after : PadCount;
     id : FrameId;          -- ghost
     index : BeatIndex;     -- ghost
     reference : boolean;   -- ghost: reference verdict
+    seen_pass : boolean;   -- ghost: passed a context seen since a write
+    seen_fail : boolean;   -- ghost: failed one
   end;
 
   Slot : record
@@ -40,7 +45,7 @@ type
     expected : Sequence;
   end;
 
-  EventKind : enum { NO_EVENT, RECORD_FREED, RECORD_STOP, WRITE_EXPECTED, WRITE_ACTIVE };
+  EventKind : enum { NO_EVENT, RECORD_FREED, RECORD_STOP, WRITE_EXPECTED, WRITE_CONTROL };
 
 var
   -- skid buffer and stages
@@ -51,19 +56,17 @@ var
   stage3 : Slot;
 
   -- stage 1 framing
-  in_frame : boolean;
-  remaining : 0..MAX_LENGTH;
-  padding : boolean;
+  remaining : 0..MAX_LENGTH;  -- 0 outside a frame
   dropping : boolean;
-  frame_length : Length;
-  frame_chain : Chain;     -- ghost
-  frame_id : FrameId;      -- ghost
 
-  -- stage 3 frame state
+  -- stage 3 frame state and pads
   open3 : boolean;
   accepted3 : boolean;
   chain3 : Chain;
   corrupt3 : boolean;
+  id3 : FrameId;           -- ghost
+  length3 : Length;        -- ghost
+  pad_remaining : PadCount;
 
   -- chain contexts and records
   context : array[Chain] of Context;
@@ -72,6 +75,7 @@ var
   -- reference at the rx port
   ref : array[Chain] of Context;
   settled : array[Chain] of boolean;
+  writing : boolean;       -- a register write to chain 0 not yet settled
   rx_open : boolean;
   rx_dropping : boolean;
   rx_chain : Chain;
@@ -112,12 +116,38 @@ begin
   return context[b.chain].active & context[b.chain].expected = b.sequence;
 end;
 
-function stage3_holds() : boolean;
+-- order check in stage 3
+function verdict(b : Beat) : boolean;
+begin
+  return passes(b);
+end;
+
+function record_hold() : boolean;
 begin
   if !stage3.valid then return false; endif;
   if !stage3.beat.header then return false; endif;
-  if !passes(stage3.beat) then return false; endif;
+  if !verdict(stage3.beat) then return false; endif;
   return total_held() = RECORD_COUNT | held[stage3.beat.chain] = quota(stage3.beat.chain);
+end;
+
+-- An accepted frame that ended early owes pads before the header that cut it.
+function pads_before_header() : boolean;
+begin
+  if pad_remaining != 0 then return false; endif;
+  if !stage3.valid then return false; endif;
+  if !stage3.beat.header then return false; endif;
+  if stage3.beat.pads_before = 0 then return false; endif;
+  if !open3 then return false; endif;
+  return accepted3;
+end;
+
+function header_chain(input : 1..HEADERS) : Chain;
+begin
+  if input <= CHAIN_COUNT * 2 * MAX_LENGTH then
+    return (input - 1) % CHAIN_COUNT;
+  else
+    return 0;
+  endif;
 end;
 
 function header_in(stage : 2..3) : boolean;
@@ -140,16 +170,66 @@ begin
   if stage2.valid then if stage2.beat.chain = c then return true; endif; endif;
   if stage3.valid then if stage3.beat.chain = c then return true; endif; endif;
   if rx_open then if rx_chain = c then return true; endif; endif;
-  if in_frame | padding then if frame_chain = c then return true; endif; endif;
   if open3 then if chain3 = c then return true; endif; endif;
   return false;
+end;
+
+procedure close_frame3();
+begin
+  open3 := false;
+  undefine accepted3;
+  undefine chain3;
+  undefine corrupt3;
+  undefine id3;
+  undefine length3;
+end;
+
+-- SEEN CONTEXTS
+-- While a chain is unsettled, each of its headers in flight records whether
+-- it passes or fails the context at the end of each edge, and the context
+-- just before a write or stop lands. Its verdict must be one of these.
+procedure observe(var b : Beat);
+begin
+  if b.header then
+    if !settled[b.chain] then
+      if isundefined(b.seen_pass) then
+        b.seen_pass := false;
+        b.seen_fail := false;
+      endif;
+      if passes(b) then
+        b.seen_pass := true;
+      else
+        b.seen_fail := true;
+      endif;
+    endif;
+  endif;
+end;
+
+procedure observe_all();
+begin
+  for i := 0 to SKID_DEPTH - 1 do
+    if i < skid_count then
+      observe(skid[i]);
+    endif;
+  endfor;
+  if stage1.valid then observe(stage1.beat); endif;
+  if stage2.valid then observe(stage2.beat); endif;
+  if stage3.valid then observe(stage3.beat); endif;
+end;
+
+procedure unsettle(c : Chain);
+begin
+  settled[c] := false;
+  undefine ref[c];
+  observe_all();
 end;
 
 -- REFERENCE AT THE RX PORT
 -- A frame is judged when its header is taken, against the contexts as the
 -- interface rules leave them after every earlier frame. A register write or a
 -- stop from the record side makes the order free for the chain's frames in
--- flight, so their verdicts go unchecked until the chain is quiet again.
+-- flight, so the reference leaves that chain until it is quiet again and the
+-- headers' seen flags are checked instead.
 procedure close_reference(corrupt : boolean);
 begin
   rx_open := false;
@@ -183,6 +263,8 @@ begin
     rx_corrupt := false;
     b.id := rx_id;
     b.index := 0;
+    undefine b.seen_pass;
+    undefine b.seen_fail;
     if settled[b.chain] then
       b.reference := ref[b.chain].active & ref[b.chain].expected = b.sequence;
       rx_accept := b.reference;
@@ -192,6 +274,9 @@ begin
     else
       undefine b.reference;
       rx_accept := false;
+    endif;
+    if b.last then
+      close_reference(true);
     endif;
   else
     b.chain := rx_chain;
@@ -218,7 +303,7 @@ begin
 end;
 
 -- OUTPUT CHECK
-procedure emit(b : Beat);
+procedure emit(b : Beat; pad : boolean);
 begin
   if b.header then
     assert !out_open "header inside a forwarded frame";
@@ -229,13 +314,16 @@ begin
   else
     assert out_open "beat of a discarded frame forwarded";
     assert b.id = out_id & b.index = out_next "beat lost or duplicated";
-    if b.pad then
+    if pad then
       out_padding := true;
     else
       assert !out_padding "real beat after a pad beat";
     endif;
     if b.index = out_length then
       assert b.last "frame forwarded without its last beat";
+      if pad then
+        assert b.bad "last pad beat without the corrupt verdict";
+      endif;
       out_open := false;
       out_padding := false;
       undefine out_id;
@@ -286,14 +374,19 @@ end;
 -- is high, which is the same as holding the beat until it is taken.
 -- Input 0 is an idle cycle, 1 to HEADERS a header, then a payload beat. A
 -- header carries either the sequence that the rx reference expects or the
--- one after it, and payload beats come only inside a frame or as the one
--- beat that ends a late tlast. The source idles only between frames.
+-- one after it, and the last LAST_HEADERS carry tlast. Payload beats come
+-- only inside a frame or as the one beat that ends a late tlast. The source
+-- idles only between frames.
 -- Event 0 is none, 1 and 2 free a record of chain 0 or 1, 3 stops chain 0
--- from the record side, 4 to 7 write its expected sequence, 8 sets active.
--- Records are freed only while a header is in stage 3 and a stop comes only
--- while a header is in stage 2 or 3, where they can change a verdict.
--- Software writes a chain context only while the chain is stopped.
-ruleset input : 0..HEADERS+4; event : 0..8; room : boolean do
+-- from the record side, 4 and 5 write its expected sequence with 1 or 2
+-- (relative to the current value, which 1 lets the next header pass and 2
+-- lets none), and 6 restarts it. Records are freed only while a header is in
+-- stage 3 and a stop comes only while a header is in stage 2 or 3, where they
+-- can change a verdict. A register write comes at any edge while chain 0 is
+-- settled, so at most one is outstanding, and the source sends no chain 0
+-- header until it settles. The headers in flight when it lands are the ones
+-- whose order is free.
+ruleset input : 0..HEADERS+4; event : 0..6; room : boolean do
 rule "clock"
   (input != 0 -> skid_count < SKID_DEPTH)
   & (input = 0 -> (skid_count = SKID_DEPTH | (!rx_open & !rx_dropping)))
@@ -302,12 +395,15 @@ rule "clock"
   & (input = HEADERS + 3 -> false)
   & (event >= 1 & event <= 2 -> (held[event - 1] > 0 & header_in(3)))
   & (event = 3 -> (held[0] > 0 & (header_in(2) | header_in(3))))
-  & (event >= 4 -> !context[0].active)
+  & (event >= 4 -> settled[0])
+  & (event = 6 -> !context[0].active)
+  & (writing & input >= 1 & input <= HEADERS -> header_chain(input) != 0)
 ==>
 var
   send : boolean;
   header : boolean;
   c : Chain;
+  offset : 0..1;
   s : Sequence;
   length : Length;
   last : boolean;
@@ -315,13 +411,24 @@ var
   kind : EventKind;
   target : Chain;
   value : Sequence;
+  setting : boolean;
+  before : array[Chain] of Context;
   hold : boolean;
+  pad_header : boolean;
+  pad_pending : boolean;
+  count : PadCount;
+  pad : Beat;
   next1 : Slot;
   incoming : Beat;
   b : Beat;
   pop : boolean;
   stopping : boolean;
   chain3_stopped : Chain;
+  accepting : boolean;
+  chain_accepted : Chain;
+  expect : Sequence;
+  free_order : boolean;
+  running : boolean;
 begin
   -- decode the inputs
   send := input != 0;
@@ -332,19 +439,28 @@ begin
   last := false;
   bad := false;
   if header then
-    c := (input - 1) % CHAIN_COUNT;
-    if settled[c] then
-      s := (ref[c].expected + (input - 1) / CHAIN_COUNT % 2) % SEQUENCES;
+    if input <= CHAIN_COUNT * 2 * MAX_LENGTH then
+      c := (input - 1) % CHAIN_COUNT;
+      offset := (input - 1) / CHAIN_COUNT % 2;
+      length := (input - 1) / (CHAIN_COUNT * 2) + 1;
     else
-      s := (context[c].expected + (input - 1) / CHAIN_COUNT % 2) % SEQUENCES;
+      c := 0;
+      offset := input - CHAIN_COUNT * 2 * MAX_LENGTH - 1;
+      length := MAX_LENGTH;
+      last := true;
     endif;
-    length := (input - 1) / (CHAIN_COUNT * 2) + 1;
+    if settled[c] then
+      s := (ref[c].expected + offset) % SEQUENCES;
+    else
+      s := (context[c].expected + offset) % SEQUENCES;
+    endif;
   elsif send then
     last := (input - HEADERS - 1) % 2 = 1;
     bad := (input - HEADERS - 1) / 2 = 1;
   endif;
   target := 0;
   value := 0;
+  setting := false;
   if event = 0 then
     kind := NO_EVENT;
   elsif event <= 2 then
@@ -352,19 +468,52 @@ begin
     target := event - 1;
   elsif event = 3 then
     kind := RECORD_STOP;
-  elsif event <= 7 then
+  elsif event <= 5 then
     kind := WRITE_EXPECTED;
-    value := event - 4;
+    value := event - 3;
   else
-    kind := WRITE_ACTIVE;
+    kind := WRITE_CONTROL;
+    setting := true;
   endif;
 
-  hold := stage3_holds();
+  before := context;
+  pad_header := pads_before_header();
+  pad_pending := pad_remaining != 0 | pad_header;
+  hold := pad_pending | record_hold();
   undefine next1;
   next1.valid := false;
   pop := false;
   stopping := false;
   chain3_stopped := 0;
+  accepting := false;
+  chain_accepted := 0;
+
+  -- stage 3 pad beats
+  -- Pads owed before a header come first. The last pad gives the corrupt
+  -- verdict, so the chain stops before that header is judged.
+  if pad_pending & room then
+    if pad_header then
+      count := stage3.beat.pads_before;
+      stage3.beat.pads_before := 0;
+    else
+      count := pad_remaining;
+    endif;
+    undefine pad;
+    pad.header := false;
+    pad.chain := chain3;
+    pad.id := id3;
+    pad.index := length3 - count + 1;
+    pad.last := count = 1;
+    pad.bad := count = 1;
+    emit(pad, true);
+    pad_remaining := count - 1;
+    if count = 1 then
+      context[chain3].active := false;
+      stopping := true;
+      chain3_stopped := chain3;
+      close_frame3();
+    endif;
+  endif;
 
   -- stage 3 verdicts and context update
   if stage3.valid & !hold then
@@ -373,22 +522,35 @@ begin
       assert b.id = next_decision "header lost or decided twice";
       next_decision := (next_decision + 1) % FRAME_IDS;
       if settled[b.chain] then
-        assert passes(b) = b.reference "order check differs from the interface rules";
+        assert verdict(b) = b.reference "order check differs from the interface rules";
+      elsif verdict(b) then
+        assert b.seen_pass "header accepted against a context it never saw";
+      else
+        assert b.seen_fail "header discarded against a context it never saw";
       endif;
       open3 := true;
       chain3 := b.chain;
       corrupt3 := false;
-      accepted3 := passes(b);
+      accepted3 := verdict(b);
+      undefine id3;
+      undefine length3;
       if accepted3 then
+        id3 := b.id;
+        length3 := b.length;
         held[b.chain] := held[b.chain] + 1;
         context[b.chain].expected := (b.sequence + 1) % SEQUENCES;
-        emit(b);
+        accepting := true;
+        chain_accepted := b.chain;
+        emit(b, false);
+        pad_remaining := b.pads_after;
+      elsif b.pads_after != 0 then
+        close_frame3();
       endif;
     else
       assert open3 "payload beat without a frame in stage 3";
       if b.bad then corrupt3 := true; endif;
       if accepted3 then
-        emit(b);
+        emit(b, false);
       endif;
       if b.last then
         if accepted3 & corrupt3 then
@@ -396,94 +558,55 @@ begin
           stopping := true;
           chain3_stopped := chain3;
         endif;
-        open3 := false;
-        undefine chain3;
-        undefine corrupt3;
-        undefine accepted3;
+        close_frame3();
+      elsif b.pads_after != 0 then
+        if accepted3 then
+          pad_remaining := b.pads_after;
+        else
+          close_frame3();
+        endif;
       endif;
     endif;
   endif;
 
-  -- stage 1 from the skid buffer, pads and drops
-  if !hold & room then
-    if padding then
+  -- stage 1 from the skid buffer
+  -- Beats outside a frame are dropped from the skid buffer even while the
+  -- stages hold. A frame that ends early is closed here, and the beat that
+  -- showed the end carries the count of missing beats.
+  if skid_count > 0 then
+    b := skid[0];
+    if !b.header & (dropping | remaining = 0) then
+      pop := true;
+      if b.last then dropping := false; endif;
+    elsif !hold & room then
+      pop := true;
       next1.valid := true;
-      undefine next1.beat;
-      next1.beat.header := false;
-      next1.beat.pad := true;
-      next1.beat.chain := frame_chain;
-      next1.beat.id := frame_id;
-      next1.beat.index := frame_length - remaining + 1;
-      next1.beat.last := remaining = 1;
-      next1.beat.bad := remaining = 1;
-      remaining := remaining - 1;
-      if remaining = 0 then
-        padding := false;
-        in_frame := false;
-        undefine frame_length;
-        undefine frame_chain;
-        undefine frame_id;
-      endif;
-    elsif skid_count > 0 then
-      b := skid[0];
+      next1.beat := b;
+      next1.beat.pads_before := 0;
+      next1.beat.pads_after := 0;
       if b.header then
-        if in_frame & remaining > 0 then
-          -- truncation, the header waits in the skid buffer
-          padding := true;
-          next1.valid := true;
-          undefine next1.beat;
-          next1.beat.header := false;
-          next1.beat.pad := true;
-          next1.beat.chain := frame_chain;
-          next1.beat.id := frame_id;
-          next1.beat.index := frame_length - remaining + 1;
-          next1.beat.last := remaining = 1;
-          next1.beat.bad := remaining = 1;
-          remaining := remaining - 1;
-          if remaining = 0 then
-            padding := false;
-            in_frame := false;
-            undefine frame_length;
-            undefine frame_chain;
-            undefine frame_id;
-          endif;
+        next1.beat.pads_before := remaining;
+        next1.beat.last := false;
+        dropping := false;
+        if b.last then
+          next1.beat.pads_after := b.length;
+          remaining := 0;
         else
-          pop := true;
-          next1.valid := true;
-          next1.beat := b;
-          next1.beat.pad := false;
-          in_frame := true;
-          dropping := false;
           remaining := b.length;
-          frame_length := b.length;
-          frame_chain := b.chain;
-          frame_id := b.id;
         endif;
       else
-        pop := true;
-        if dropping | !in_frame then
-          if b.last then dropping := false; endif;
-        else
-          remaining := remaining - 1;
-          next1.valid := true;
-          next1.beat := b;
-          next1.beat.pad := false;
-          if remaining = 0 then
-            if !b.last then
-              -- late tlast closes the frame here, poisoned
-              next1.beat.last := true;
-              next1.beat.bad := true;
-              dropping := true;
-            endif;
-            in_frame := false;
-            undefine frame_length;
-            undefine frame_chain;
-            undefine frame_id;
-          elsif b.last then
-            -- early tlast, pads follow
-            next1.beat.last := false;
-            padding := true;
+        remaining := remaining - 1;
+        if remaining = 0 then
+          if !b.last then
+            -- late tlast closes the frame here, poisoned
+            next1.beat.last := true;
+            next1.beat.bad := true;
+            dropping := true;
           endif;
+        elsif b.last then
+          next1.beat.last := false;
+          next1.beat.pads_after := remaining;
+          remaining := 0;
         endif;
       endif;
     endif;
@@ -504,7 +627,6 @@ begin
     incoming.header := header;
     incoming.last := last;
     incoming.bad := bad;
-    incoming.pad := false;
     if header then
       incoming.chain := c;
       incoming.sequence := s;
@@ -527,28 +649,55 @@ begin
   case RECORD_FREED:
     held[target] := held[target] - 1;
   case RECORD_STOP:
+    unsettle(target);
     context[target].active := false;
-    settled[target] := false;
-    undefine ref[target];
   case WRITE_EXPECTED:
+    unsettle(target);
+    writing := true;
     context[target].expected := value;
-    settled[target] := false;
-    undefine ref[target];
-  case WRITE_ACTIVE:
+  case WRITE_CONTROL:
+    unsettle(target);
+    writing := true;
     -- a stop at the same edge wins
     if !(stopping & chain3_stopped = target) then
-      context[target].active := true;
+      context[target].active := setting;
     endif;
-    settled[target] := false;
-    undefine ref[target];
   endswitch;
+
+  -- EXPECTED holds the last write, advanced by one for each later acceptance
+  -- A header in flight when the write landed may be ordered before it, and
+  -- then its acceptance leaves EXPECTED as it is.
+  for k : Chain do
+    expect := before[k].expected;
+    if accepting & chain_accepted = k then
+      expect := (expect + 1) % SEQUENCES;
+    endif;
+    if kind = WRITE_EXPECTED & target = k then
+      expect := value;
+    endif;
+    free_order := accepting & chain_accepted = k & kind != WRITE_EXPECTED & writing;
+    assert context[k].expected = expect | (free_order & context[k].expected = before[k].expected) "write of EXPECTED lost to an acceptance, or EXPECTED moved without one";
+    running := before[k].active;
+    if stopping & chain3_stopped = k then
+      running := false;
+    elsif kind = RECORD_STOP & target = k then
+      running := false;
+    elsif kind = WRITE_CONTROL & target = k then
+      running := setting;
+    endif;
+    assert context[k].active = running "active differs from the last stop or control write";
+  endfor;
 
   -- chains become checkable again once quiet
   for k : Chain do
     if !settled[k] & !chain_in_flight(k) then
       ref[k] := context[k];
       settled[k] := true;
+      if k = 0 then writing := false; endif;
     endif;
+  endfor;
+  observe_all();
+  for k : Chain do
     rotate(k);
   endfor;
 end;
@@ -562,17 +711,15 @@ begin
   undefine stage1; stage1.valid := false;
   undefine stage2; stage2.valid := false;
   undefine stage3; stage3.valid := false;
-  in_frame := false;
   remaining := 0;
-  padding := false;
   dropping := false;
-  undefine frame_length;
-  undefine frame_chain;
-  undefine frame_id;
   open3 := false;
   undefine accepted3;
   undefine chain3;
   undefine corrupt3;
+  undefine id3;
+  undefine length3;
+  pad_remaining := 0;
   for c : Chain do
     context[c].active := true;
     context[c].expected := 0;
@@ -580,6 +727,7 @@ begin
     ref[c] := context[c];
     settled[c] := true;
   endfor;
+  writing := false;
   rx_open := false;
   rx_dropping := false;
   undefine rx_chain;
@@ -598,9 +746,11 @@ begin
 end;
 
 -- PROPERTIES
--- Stage 3 is the only stall inside the pipeline, and it must always have a
--- release that the record side can give. Stage 1 moves whenever stage 3 does
--- and the line buffers have room.
+-- A record hold must always have a release that the record side can give.
+-- A pad hold ends with line buffer room, one pad a cycle, and stage 1 moves
+-- whenever stage 3 does and the line buffers have room.
 invariant "stage 3 holds only on a held record"
-  stage3_holds() -> total_held() > 0;
+  record_hold() -> total_held() > 0;
 
+invariant "pads owed only for an accepted frame"
+  pad_remaining != 0 -> (open3 & accepted3);

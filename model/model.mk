@@ -46,6 +46,8 @@ $(MODEL_DIR)/%.bin: $(MODEL_DIR)/%.c
 	$(CC) $(MODEL_CFLAGS) -o $@ $< -lpthread
 
 # runs
+$(MODEL_DIR)/order_pipeline.pass: MODEL_LIMIT := 900
+
 $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.bin
 	timeout $(MODEL_LIMIT) $< > $(MODEL_DIR)/$*.log 2>&1
 	grep -q 'No error found' $(MODEL_DIR)/$*.log

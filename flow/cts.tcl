@@ -9,8 +9,10 @@ set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 # Each large unit spreads over much of the core, and one gate at the centre of its sinks sends the
 # clock out from there and back again. The unit's gate gets a copy for each further region of its
 # loads (register gates, flops and macros), on the same clock, enable and test enable, and each
-# copy takes the loads of its region. The regions come from k-means on the load positions, started
-# from the load farthest from the centre and then each load farthest from the centres so far, so
+# copy takes the register gates and flops of its region. Macros stay on the unit's own gate, because
+# sign-off compares a macro's clock pin with the RTL's gate, and a copy has no partner there. The
+# regions come from k-means on the load positions, started from the load farthest from the centre
+# and then each load farthest from the centres so far, so
 # the split repeats exactly. Each copy is named as a unit gate, so it is sized, placed at the centre
 # of its loads and timed as one below.
 proc load_regions {loads count} {
@@ -94,6 +96,7 @@ foreach {unit count} $regional_gates {
     $net setSigType CLOCK
     [$copy findITerm GCLK] connect $net
     foreach load $group {
+      if {[[[$load getInst] getMaster] isBlock]} continue
       $load disconnect
       $load connect $net
     }

@@ -13,9 +13,9 @@ Clocks
   port budget counts from the mean clock arrival at the block's registers,
   as sign-off counts it, so the stream and host neighbours and the MAC must
   be balanced to that mean, not to the 350 ps cap. The block misses the cap
-  by 4.3 ps at SS, and the figures below are what the top must balance to.
+  by 61.9 ps at SS, and the figures below are what the top must balance to.
 
-.. list-table:: ``clk`` arrival at the block's 21,723 sinks, routed layout
+.. list-table:: ``clk`` arrival at the block's 21,879 sinks, routed layout
    :header-rows: 1
 
    * - corner
@@ -25,31 +25,30 @@ Clocks
      - skew (ps)
      - port registers from the mean (ps)
    * - SS
-     - 287.5
-     - 306.9
-     - 354.3
-     - 40.9
-     - 21.1
+     - 303.8
+     - 324.3
+     - 411.9
+     - 77.0
+     - 25.5
    * - FF
-     - 186.9
-     - 200.7
-     - 230.0
-     - 26.9
-     - 12.8
+     - 192.2
+     - 209.0
+     - 269.8
+     - 57.8
+     - 15.2
 
 The latest figure includes the 5% late derate. Earliest, mean and skew are
 the middle of the early and late arrivals, and the last column is the
 largest distance of a port register's middle from the mean. They come from
-our clock report (``make clock-report``) on the routed layout of release 1.3
+our clock report (``make clock-report``) on the routed layout of release 1.4
 with sign-off's extraction, which the flow and the hand-off parasitics now
 use. The hand-off constraints carry the registers' mean arrival from the
 hand-off parasitics (section Views).
 
 - ``apb_clk`` is 10 ns and asynchronous to ``clk``. The block synchronises
-  every crossing itself. Its 87 sinks, the APB slave's flops, arrive at 100.5
-  to 117.9 ps (mean 113.9 ps) at SS and 56.5 to 68.0 ps (mean 65.4 ps) at FF,
-  as middles of the early and late arrival on the routed layout of release
-  1.3.
+  every crossing itself. Its 87 sinks, the APB slave's flops, arrive at a
+  mean of 114.3 ps at SS and 67.7 ps at FF on the routed layout of release
+  1.4, as the hand-off constraints give them.
 - In scan shift both clocks run at 10 ns.
 
 Resets
@@ -167,16 +166,18 @@ every macro figure below is an estimate.
      - macros
      - from
    * - full load (``workload`` run, 4 KB writes back to back)
-     - 46.74 mW in the traffic window; 35.99 mW over the whole run
-     - 25.39 mW from their Liberty views in the traffic window; 46.46 mW at
-       the specification's per-macro figures over the whole run
-     - own power check; sign-off ``power`` (82.45 mW in all)
+     - 47.39 mW in the traffic window; 35.99 mW over the whole run
+       (release 1.3)
+     - 25.36 mW from their Liberty views in the traffic window; 46.46 mW at
+       the specification's per-macro figures over the whole run (release
+       1.3)
+     - own power check; sign-off ``power`` (82.45 mW in all, release 1.3)
    * - 25% load (``load25`` run)
-     - 12.92 mW, 27.6% of full load
-     - 8.01 mW from their Liberty views
+     - 13.06 mW, 27.6% of full load
+     - 8.00 mW from their Liberty views
      - own power check
    * - idle (``idle`` run, chains enabled, no traffic)
-     - 1.04 mW, 2.2% of full load
+     - 1.05 mW, 2.2% of full load
      - 1.55 mW; no macro is enabled
      - own power check
 
@@ -186,10 +187,11 @@ takes the difference, so that set-up traffic is left out. The sign-off figure
 counts the whole ``workload`` run, set-up included, and its mean is lower
 than the traffic window's. The power limits of the specification are judged
 on standard cells only. The IR
-analysis takes the sign-off figure at 1.25 times. The figures are those of
-the layout of release 1.3, from the release build of commit 3faefdb and its
-own checks, where every load annotated all 112,207 driver pins of the
-netlist (the release 1.3 record).
+analysis takes the sign-off figure at 1.25 times. The own check's figures
+are those of the layout of release 1.4, where every load annotated all
+114,850 driver pins of the netlist (the release 1.4 record). The sign-off
+figures are still those of release 1.3, from the release build of commit
+3faefdb (the release 1.3 record).
 
 Power grid and bumps
 --------------------
@@ -266,6 +268,12 @@ The abstract obstructs M1 to M7 over the whole block. M8 carries only the
 supply straps and M9 only the supply pins, so the top can route between them
 on both layers. The abstract has no antenna figures.
 
+The flow places the signal pins from the netlist, inside the edges and
+layers of the design plan, so a change of RTL moves them. In release 1.4,
+2,004 of the 2,079 signal pins lie elsewhere on their edge than in release 1.3
+(median 5 um, at most 52 um, the ``rx_tdata`` pins), and some changed
+between M4 and M6. A top routed to an earlier abstract must take the new one.
+
 The timing models are written one corner per session, from the constraints
 without driving cells. Their setup and hold checks hold the block's own
 derates, while the clock-to-output arcs are not derated. The top must
@@ -277,9 +285,9 @@ is written.
 The standalone constraints need no helper script. Port delays count from the
 edge at the clock port. Each file gives the registers' mean arrival at its
 corner and the early and late arrival of the register nearest that mean, and
-the delays include them. In the views of release 1.3 these are 306.9 ps
-(280.9 early, 332.9 late) on ``clk`` and 113.9 ps on ``apb_clk`` at SS, and
-200.7 ps on ``clk`` and 65.4 ps on ``apb_clk`` at FF.
+the delays include them. In the views of release 1.4 these are 324.3 ps
+(296.7 early, 351.9 late) on ``clk`` and 114.3 ps on ``apb_clk`` at SS, and
+209.0 ps on ``clk`` and 67.7 ps on ``apb_clk`` at FF.
 
 The model does not carry the bound on ``rst_n`` and ``apb_rst_n``, which is
 one core period from the pin with the clock latency ignored. It turns that

@@ -461,9 +461,9 @@ infers register-level gates below the unit gates from valid-qualified register
 enables. The gates' test enables take ``scan_en``. At least 85% of flops are
 behind a clock gate, counted as flops whose clock passes a register-level or
 unit-level gate, and every register-level gate lies below a unit-level gate.
-We aim at 92%. In release 1.3, 21,765 of the 21,800 flops (99.84%) are
-behind a gate, and all 3,398 register-level gates lie below one. Synthesis groups about six flops under a
-register gate. A grouping of at least 16 flops a gate was measured and not
+We aim at 92%. In release 1.4, 21,921 of the 21,956 flops (99.84%) are
+behind a gate, and all 3,573 register-level gates lie below one of the 17
+unit-level gates. Synthesis groups about six flops under a register gate. A grouping of at least 16 flops a gate was measured and not
 taken, because it raised the latest clock sink by 21 ps for 268 um\ :sup:`2`
 of routed area.
 
@@ -537,7 +537,10 @@ gates: the seven unit gates and regional copies of four of them. Records has
 four regions and the placement buffer, ingress and the forwarding buffer two
 each, so 13 unit-level gates head the unit trees. A copy has the unit's clock,
 enable and test enable and takes the loads (register-level gates, flops and
-macros) of its region. The regions come from k-means on the load positions,
+macros) of its region. The unit's own gate keeps the region that holds most
+of the unit's macros, because sign-off compares a macro's clock pin with the
+RTL's gate, where a copy has no partner. The regions come from k-means on
+the load positions,
 started from the load farthest from the loads' centre and then from the load
 farthest from the centres chosen so far, so the split repeats exactly. Each
 unit-level gate is an ICGx8DC placed at the centre of what it clocks. Below
@@ -569,8 +572,8 @@ register-level gate's net counts as a leaf net. The platform's layer
 resistance is 46 ohm/um on M2 and 36 on M3, about 20 on M4 and M5, and 11.9
 and 12.5 on M6 and M7, all at minimum width. The range is a preference, and
 pin access and congestion leave part of the upper levels' wire below M5. In
-release 1.3, 99.1% of the trunk's wire and 60.9% of the upper levels' lies on
-M5 to M7, against 12.2% of the leaf nets'. The tree builder is not given the
+release 1.4, 98.9% of the trunk's wire and 62.0% of the upper levels' lies on
+M5 to M7, against 13.4% of the leaf nets'. The tree builder is not given the
 range, since with it the tree came out 12.6 ps later at the tree stage and
 28 ps later routed.
 
@@ -581,8 +584,8 @@ stage's DEF, with the platform's one rules file and its via resistances. The
 rules file has a single RC model, so the same parasitics serve SS and FF.
 All routed clock figures below are read on that extraction.
 
-The stage budget at SS, from the routed layout of release 1.3 (latest sink,
-in ingress, below the ingress unit gate):
+The stage budget at SS, from the routed layout of release 1.4 (latest
+flop, in records, below the records unit gate):
 
 .. list-table::
    :header-rows: 1
@@ -591,33 +594,40 @@ in ingress, below the ingress unit gate):
      - stages
      - arrival, late (ps)
    * - pin to the unit gate, through the middle of the core
-     - 6 buffers
-     - 186
+     - 8 buffers
+     - 235
    * - unit gate (ICGx8DC)
      - 1
-     - 214
+     - 257
    * - unit tree
-     - 3 buffers
-     - 313
-   * - register-level gate (ICGx2)
+     - 2 buffers
+     - 350
+   * - register-level gate (ICGx2), to the flop
      - 1
-     - 332
-   * - buffer below the register-level gate, to the flop
-     - 1
-     - 354
+     - 379
 
-The middles of all sinks lie within 41 ps, the mean is 307 ps, and the latest
-sink arrives at 354.3 ps late, 4.3 ps over the cap.
+The latest sink of all is the tag macro at 411.9 ps. The record macros stay
+on their unit's own gate, whose nearest branch at the register branches'
+arrival lies 110 and 133 um away, and the long wire to the macro's own
+clock buffer slows that branch's flops too. The middles of all sinks lie
+within 77 ps, the mean is 324 ps, and the latest sink is 61.9 ps over the
+cap. In release 1.3 the trunk reached the ingress gate through 6 buffers at
+186 ps, the mean was 307 ps and the latest sink 354.3 ps. On the repaired
+netlist the builder centres its trunk 22 um further east and adds a level,
+which the tree stage already shows: the builder's own report of the tree
+gives 350.1 to 390.0 ps, against 331.5 to 369.7 ps for the release 1.3
+netlist built again with the same flow.
 
 Budget for the cap
 ~~~~~~~~~~~~~~~~~~
 
-The unit-level gates are reached at 176 to 220 ps late, the near ones padded
-to the far ones' arrival, and every unit-level gate's latest sink lies
-between 335 and 354 ps. The builder's trunk takes every branch through the
-middle of the core, reached at 114 ps, and then out to the gates, so the
-ingress gate 173 um from the pin is reached at 186 ps. The cap asks some
-5 ps more from every slow branch at once, since the builder balances them.
+The unit-level gates are reached at 194 to 269 ps late, the near ones padded
+to the far ones' arrival, and every unit-level gate's latest flop lies
+between 349 and 379 ps. The builder's trunk takes every branch through the
+middle of the core, reached at 131 ps, and then back out to the gates, so
+the ingress gate 173 um from the pin is reached at 202 ps. The cap asks some
+30 ps more from every slow branch at once, since the builder balances them,
+and more from the record macros' branch.
 
 Five structures were built to meet the cap and balanced, and none met it
 (clock tree record). The first three were read on the layout tool's own
@@ -627,8 +637,10 @@ to drive their flops (428.8 ps routed, LVT) and a trunk drawn on five-fold
 wire (415.8 ps routed in LVT, and 334 ps in SLVT, which sign-off's
 extraction read at 378 ps). SLVT clock cells gave 354.3 ps on that
 extraction and 361.0 ps on sign-off's (release 1.2). The regional copies of
-four unit gates with the clock layer range, which the release keeps, give
-354.3 ps on sign-off's extraction.
+four unit gates with the clock layer range, which the release keeps, gave
+354.3 ps on sign-off's extraction in release 1.3. On the repaired netlist
+of release 1.4 they gave 378.1 ps with the record macros below a copy, and
+give 411.9 ps with the macros on their own gate.
 
 Port paths to the unit gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -665,7 +677,8 @@ extractor had read that path 4.5 ps better. The 10 ps keep room for the top's
 flat timing, which may read a block's hold a few ps lower.
 
 Power is judged at the typical corner. Flops stay off SLVT, since an SLVT
-flop leaks a hundred times what an RVT one does and there are about 22,000 of them.
+flop leaks a hundred times what an RVT one does and there are about 22,000
+of them.
 The clock cells are SLVT. In the typical Liberty an SLVT ICGx2 leaks 18 nW
 and an SLVT BUFx16f 51 nW. The 3,415 gates and 1,005 tree buffers of release
 1.3 (703 of them BUFx4f) leak at most 0.11 mW, counting every buffer at the

@@ -352,3 +352,32 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 30,473 (sign-off's cells and macros)
      - release 1.3
+   * - release 1.4 first layout, sign-off record run (commit a12f7b3's layout)
+     - sign-off ``--only`` nine checks with ``--record`` (PARTIAL, 9 passed)
+     - +21.3
+     - 0
+     - +11.2
+     - n/a
+     - not run
+     - 30,746 (sign-off's cells and macros)
+     - release 1.4
+   * - release 1.4 first release build, commit 221d5f8
+     - ``make signoff`` with ``--release``, stopped after ``rtl`` failed
+       (record macros below a regional copy)
+     - +21.3
+     - 0
+     - +11.2
+     - 0
+     - not run
+     - 30,746 (sign-off's cells and macros)
+     - release 1.4
+   * - release 1.4, release build of commit 1032dfd
+     - ``make signoff`` from a clean checkout with ``--release`` (21 checks
+       passed, the rest running when recorded)
+     - +16.2
+     - 0
+     - +10.0
+     - 0
+     - not yet judged
+     - not yet read
+     - release 1.4

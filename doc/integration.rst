@@ -166,12 +166,10 @@ every macro figure below is an estimate.
      - macros
      - from
    * - full load (``workload`` run, 4 KB writes back to back)
-     - 47.39 mW in the traffic window; 35.99 mW over the whole run
-       (release 1.3)
-     - 25.36 mW from their Liberty views in the traffic window; 46.46 mW at
-       the specification's per-macro figures over the whole run (release
-       1.3)
-     - own power check; sign-off ``power`` (82.45 mW in all, release 1.3)
+     - 47.39 mW in the traffic window; 36.83 mW over the whole run
+     - 25.36 mW from their Liberty views in the traffic window; 46.47 mW at
+       the specification's per-macro figures over the whole run
+     - own power check; sign-off ``power`` (83.30 mW in all)
    * - 25% load (``load25`` run)
      - 13.06 mW, 27.6% of full load
      - 8.00 mW from their Liberty views
@@ -188,10 +186,9 @@ counts the whole ``workload`` run, set-up included, and its mean is lower
 than the traffic window's. The power limits of the specification are judged
 on standard cells only. The IR
 analysis takes the sign-off figure at 1.25 times. The own check's figures
-are those of the layout of release 1.4, where every load annotated all
-114,850 driver pins of the netlist (the release 1.4 record). The sign-off
-figures are still those of release 1.3, from the release build of commit
-3faefdb (the release 1.3 record).
+and the sign-off figures are those of the layout of release 1.4, from the
+release build of commit 1032dfd, where every load annotated all 114,850
+driver pins of the netlist (the release 1.4 record).
 
 Power grid and bumps
 --------------------

@@ -239,22 +239,43 @@ A clean checkout of commit 1032dfd, on an empty build folder, ran
 so that the sign-off run of ``make signoff`` was itself a release run. Its
 routed DEF is the same file as that of the layout of commit 2c5a523 in the
 table above, and the built LEF and Liberty models are equal to the committed
-ones. When this record was committed the release run had passed 21 checks
-with none failed (lock, rebuilt, size, design, structure, placement, equiv,
-grid, lvs, bench, coverage, crossings, ``rtl``, parasitics, electrical,
-slack, corners, macros, power and gatesim, and frozen and antenna not
-applicable), and drc, mutants, ir, the timing audit, clocks, sdc, routing,
-goals and the record check were running. Its worst paths so far:
+ones. The sign-off run took 7,942 s and ended:
 
 .. code-block:: text
 
-   setup/func/SS   +16.2 ps
-   setup/func/TT   +132.8 ps
-   setup/func/FF   +191.0 ps
-   hold/func/FF    +10.0 ps
-   hold/func/TT    +22.4 ps
-   hold/func/SS    +42.1 ps
-   hold/shift/FF   +10.0 ps, as func
+   PASS  lock rebuilt size design structure placement equiv grid lvs bench
+         coverage crossings rtl parasitics electrical slack corners macros
+         power gatesim drc mutants exceptions clocks constrained sdc ir
+         routing goals record
+   N/A   frozen, antenna, levels, faults
+   SIGNOFF PASS rotuma_crf: 30 passed; not applicable: frozen, antenna,
+         levels, faults
+   figures: synth_cells=87191 die_area_um2=65841 core_area_um2=64283
+            cell_area_um2=16911 wire_length_um=9.8617e+05 power_mw=83.302
+            period_ns=0.943 setup_slack_ns=0.016235 hold_slack_ns=0.009967
+            timed_endpoints=1.2777e+05 exceptions=8 excepted_endpoints=1002
+            max_delays_ns=10.943
+
+The record check passed 20 of 20 items against the figure list renewed from
+the first layout. Mutants were 29 of 30 (one set aside by rule) and 19 of
+20 caught, with the two survivors named above. Worst paths and figures:
+
+.. code-block:: text
+
+   setup/func/SS         +16.2 ps    u_pbuf.resp_chain[0] to u_records.g_record[200].response_flag
+   setup/func/TT         +132.8 ps   cpl_tready to clockgate$_3508/ENA
+   setup/func/FF         +191.0 ps
+   output_setup/func/SS  +55.3 ps    u_ackpath.u_ack_queue.data[31] to ack_out_tdata[31]
+   hold/func/FF          +9.97 ps
+   hold/func/TT          +22.4 ps
+   hold/func/SS          +42.1 ps    apb_pstrb[0] to u_apb.held_wstrb[0]
+   hold/shift/FF         +9.97 ps, as func
+   port_skew/func        25.5 ps at SS, 18.6 ps at TT, 15.2 ps at FF (at most 47.15), 0 of 2,496 port registers over
+   clock slew at TT      35.0 ps (at most 60)
+   clock arrival, mean   324.4 ps at SS, 249.0 ps at TT, 209.0 ps at FF
+   IR drop               1.64% (11.5 mV on VDD at rebuffer15775), 1.79% (12.5 mV on VSS at _130644_), at most 2.4%
+   power                 83.30 mW, of it 46.47 mW macros and 9.59 mW clock
+   routing               986,165 um of wire, 0 opens, shorts or rule violations; DRC 0 violations
 
 Own checks
 ~~~~~~~~~~
@@ -290,6 +311,55 @@ The pipeline model and the message models passed ``make model`` on commit
 55f71aa (pipeline model 8,288,267 states in 400 s). The own equivalence job
 on the routed netlist of commit 221d5f8's layout ended without an answer
 after 721 s (14,734 registers unpaired), as on release 1.3.
+
+Against release 1.3
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.3 (3faefdb)
+     - release 1.4 (1032dfd)
+   * - setup slack at SS (sign-off)
+     - +18.1 ps
+     - +16.2 ps
+   * - hold slack at FF (sign-off)
+     - +10.7 ps
+     - +9.97 ps
+   * - latest ``clk`` sink at SS, latest flop
+     - 354.3 ps
+     - 411.9 ps (tag macro), 379.3 ps
+   * - mean ``clk`` arrival at SS
+     - 306.9 ps
+     - 324.3 ps
+   * - clock skew at SS, FF
+     - 40.9, 26.9 ps
+     - 77.0, 57.8 ps
+   * - synthesized cells, flops
+     - 86,218, 21,800
+     - 87,191, 21,956
+   * - standard-cell area (sign-off)
+     - 16,620 um\ :sup:`2`
+     - 16,911 um\ :sup:`2`
+   * - routed utilisation (own check)
+     - 47.40%
+     - 47.86%
+   * - SLVT share
+     - 4.81%
+     - 4.58%
+   * - power (sign-off), of it clock
+     - 82.45, 9.01 mW
+     - 83.30, 9.59 mW
+   * - standard-cell power at full load, idle share (own check)
+     - 46.740 mW, 2.2%
+     - 47.393 mW, 2.2%
+   * - IR drop, worst rail
+     - 1.78%
+     - 1.79%
+   * - wire length
+     - 983,371 um
+     - 986,165 um
 
 What is still open
 ------------------

@@ -372,12 +372,12 @@ marked; hold is at FF. Area is standard cells and macros.
      - 30,746 (sign-off's cells and macros)
      - release 1.4
    * - release 1.4, release build of commit 1032dfd
-     - ``make signoff`` from a clean checkout with ``--release`` (21 checks
-       passed, the rest running when recorded)
+     - ``make signoff`` from a clean checkout with ``--release`` (SIGNOFF
+       PASS, 30 passed)
      - +16.2
      - 0
      - +10.0
      - 0
-     - not yet judged
-     - not yet read
+     - 0
+     - 30,764 (sign-off's cells and macros)
      - release 1.4

@@ -205,10 +205,10 @@ full-load power is shared with the chip's grid above the bumps.
    :width: 640
 
 The IR map is drawn by ``make ir-map`` from the sign-off ``ir`` check of the
-release build of commit 3faefdb: VDD on the left, VSS on the right, the worst
-pin of each 2 um bin coloured on a scale of 0 to 12.5 mV, grey where a bin has
-no pins, the macros as grey blocks. The worst drop is 11.76 mV on VDD and
-12.48 mV on VSS, 1.68% and 1.78% of the 0.7 V at which the analysis solves, with the
+release build of commit 1032dfd: VDD on the left, VSS on the right, the worst
+pin of each 2 um bin coloured on a scale of 0 to 15 mV, grey where a bin has
+no pins, the macros as grey blocks. The worst drop is 11.45 mV on VDD and
+12.54 mV on VSS, 1.64% and 1.79% of the 0.7 V at which the analysis solves, with the
 macros' power taken from their Liberty views (an estimate). The chip's own
 drop from its bumps to the block's M9 straps comes on top.
 

@@ -280,9 +280,11 @@ the first layout. Mutants were 29 of 30 (one set aside by rule) and 19 of
 Own checks
 ~~~~~~~~~~
 
-The own checks, the clock report and the hand-off check below were run on a
-second build of the same commit's layout, whose routed DEF is the same file
-as the release build's:
+``make signoff`` then ran the own checks, the clock report and the IR map on
+the release build, and gave the figures below; it ended with one failed
+step, the clock report on the insertion cap. The hand-off check was run on a
+second build of the same commit, whose routed DEF is the same file, and so
+were the own checks, with the same figures:
 
 .. code-block:: text
 

@@ -63,7 +63,7 @@
       "+test=stalls",
       "+test=responses",
       "+test=core_reset",
-      "+test=errors",
+      "+test=errors,early_idle",
       "+test=apb",
       "+test=idle,load25",
       "+test=ordering",

@@ -70,9 +70,12 @@ module crf_order #(
     reset_copy <= reset;
   end
 
+  // The ingress raises a corrupt verdict on the last pad beat of a frame,
+  // which may leave stage 3 while stage 3 itself is empty, so the verdict
+  // opens the gate on its own.
   crf_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (reset_copy | reg_valid | stop_valid | stage3_valid | count_pending),
+    .enable      (reset_copy | reg_valid | stop_valid | stage3_valid | corrupt_valid | count_pending),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

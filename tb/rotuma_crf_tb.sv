@@ -1878,9 +1878,10 @@ module rotuma_crf_tb;
   endfunction
 
   function automatic bit [63:0] send(int chain, int length, bit [47:0] offset, int kind = K_GOOD,
-                                     int gap_pct = 0, bit advance = 1'b1, int field_length = -1);
+                                     int gap_pct = 0, bit advance = 1'b1, int field_length = -1,
+                                     int early_beats = -1);
     bit [63:0] tag;
-    tag = source.build(chain, length, offset, kind, gap_pct, advance, field_length);
+    tag = source.build(chain, length, offset, kind, gap_pct, advance, field_length, early_beats);
     take_source_beats();
     return tag;
   endfunction
@@ -3704,6 +3705,79 @@ module rotuma_crf_tb;
     check_image();
   endtask
 
+  // CORRUPT FRAMES ENDED EARLY WITH NOTHING BEHIND
+  // A frame of chain 0 (not a tail) or chain 1 (a tail) ends early by tlast
+  // after none, one or all but one of its payload beats, and the next header
+  // of the chain follows after an idle gap of 0 to 20 cycles. The pad beats
+  // close the frame, and its corrupt verdict must stop the chain with cause 1
+  // and count a digest error whether or not a beat is in stage 3 behind the
+  // pads, so the next header is discarded. With the longest gap the chain's
+  // registers are read before that header is sent.
+  task automatic test_early_idle();
+    int lengths[4];
+    int gaps[6];
+    int beats[$];
+    int chain;
+    int idx;
+    int cases;
+    bit [31:0] data;
+
+    lengths = '{1, 4, 17, 64};
+    gaps = '{0, 1, 2, 4, 8, 20};
+    configure_chain(0, 1'b0, 64);
+    configure_chain(1, 1'b1, 64);
+    tick(20);
+
+    case_failures = 0;
+    case_messages = 0;
+    cases = 0;
+    foreach (lengths[l]) begin
+      beats = '{0};
+      if (lengths[l] > 1)
+        beats.push_back(1);
+      if (lengths[l] > 2)
+        beats.push_back(lengths[l] - 1);
+      foreach (beats[b])
+        foreach (gaps[g]) begin
+          chain = cases % 2;
+          case_begin();
+          void'(send(chain, lengths[l], random_offset(64), K_EARLY, 0, 1'b1, -1, beats[b]));
+          if (gaps[g] == 20) begin
+            wait_rx_empty();
+            tick(20);
+            wait_quiet();
+            reg_read(chain_reg(chain, CH_CTRL), data);
+            if (data !== model_ctrl(chain))
+              case_fail($sformatf("early tlast: chain %0d length %0d ended after %0d payload beats, idle: CTRL %h, expected %h",
+                                  chain, lengths[l], beats[b], data, model_ctrl(chain)));
+            reg_read(chain_reg(chain, CH_DIGEST), data);
+            if (data !== ch_digest[chain])
+              case_fail($sformatf("early tlast: chain %0d length %0d ended after %0d payload beats, idle: DIGEST_ERRORS %0d, expected %0d",
+                                  chain, lengths[l], beats[b], data, ch_digest[chain]));
+          end
+          idx = rx_queue.size();
+          void'(send(chain, 2, random_offset(64), K_GOOD, 0, 1'b0));
+          if (gaps[g] < 20)
+            rx_queue[idx].gap = 8'(gaps[g]);
+          wait_rx_empty();
+          wait_quiet();
+          reg_read(chain_reg(chain, CH_DISCARDED), data);
+          if (data !== ch_discarded[chain])
+            case_fail($sformatf("early tlast: chain %0d length %0d ended after %0d payload beats, next header after %0d idle cycles: DISCARDED %0d, expected %0d",
+                                chain, lengths[l], beats[b], gaps[g], data, ch_discarded[chain]));
+          reg_read(chain_reg(chain, CH_CTRL), data);
+          if (data !== model_ctrl(chain))
+            case_fail($sformatf("early tlast: chain %0d length %0d ended after %0d payload beats, next header after %0d idle cycles: CTRL %h, expected %h",
+                                chain, lengths[l], beats[b], gaps[g], data, model_ctrl(chain)));
+          restart_chain(chain);
+          cases++;
+        end
+    end
+    case_summary("early tlast then idle", cases);
+    check_counters(2);
+    check_image();
+  endtask
+
   // RESPONSES THAT BELONG TO NO BURST
   // Case A: strays taken while two responses are owed, then a core reset.
   // The core must stay in reset until both owed responses are in.
@@ -4526,6 +4600,7 @@ module rotuma_crf_tb;
       "expected_race": test_expected_race();
       "epoch_reset":   test_epoch_reset();
       "epoch_race":    test_epoch_race();
+      "early_idle":    test_early_idle();
       default:      fail({"unknown test ", test_name});
     endcase
   endtask

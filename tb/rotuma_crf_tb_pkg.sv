@@ -138,8 +138,10 @@ package rotuma_crf_tb_pkg;
     endfunction
 
     // Queues the beats of one frame and returns its sender tag.
+    // early_beats, where not negative, sets how many payload beats an early or
+    // truncated frame sends; otherwise that count is drawn at random.
     function bit [63:0] build(int chain, int length, bit [47:0] offset, int kind, int gap_pct,
-                              bit advance, int field_length);
+                              bit advance, int field_length, int early_beats = -1);
       bit [511:0] header;
       bit [511:0] payload[$];
       bit [31:0] crc;
@@ -170,7 +172,7 @@ package rotuma_crf_tb_pkg;
 
       sent = length;
       if (kind == K_EARLY || kind == K_TRUNC)
-        sent = urange(0, length - 1);
+        sent = (early_beats >= 0) ? early_beats : urange(0, length - 1);
       poison_beat = (kind == K_POISON) ? urange(0, length) : -1;
 
       add(header, sent == 0 && kind != K_TRUNC, {poison_beat == 0, 1'b1}, gap_pct);

@@ -715,6 +715,22 @@ module frontend_tb;
     configure_chain(0, 1'b0, 16'h0A0B, 48'h0000_1234_5000, 32'd300);
     configure_chain(3, 1'b1, 16'h1111, 48'h0003_0000_0000, 32'd40);
 
+    // Early tlast with nothing behind: the pad beats leave stage 3 empty, and
+    // the corrupt verdict of the last one must still stop the chain and count
+    // a digest error, so the next header of the chain is discarded.
+    start = total_errors();
+    payload = '{random_beat()};
+    lasts = '{1'b1};
+    poisons = '{1'b0};
+    send_frame(make_header(0, 4, model_expected[0], 32'h0, 48'd0), 1'b0, 1'b0, payload, lasts, poisons);
+    wait_idle();
+    repeat (20) @(posedge clk);
+    check_counters();
+    send_good(0, 2);
+    finish_test("early tlast, then idle", start);
+    check_counters();
+    configure_chain(0, 1'b0, 16'h0A0B, 48'h0000_1234_5000, 32'd300);
+
     // Truncation: the next start of frame arrives early and becomes a header.
     start = total_errors();
     payload = '{random_beat()};

@@ -83,10 +83,31 @@ foreach {unit count} $regional_gates {
       lappend loads $load
     }
   }
-  set region 0
-  foreach group [load_regions $loads $count] {
+  # The unit's own gate keeps the region with most of the unit's macros (the first where it has
+  # none), so that its tree passes beside them.
+  set groups [load_regions $loads $count]
+  set own 0
+  set most 0
+  set index 0
+  foreach group $groups {
+    set macros 0
+    foreach load $group {
+      if {[[[$load getInst] getMaster] isBlock]} {
+        incr macros
+      }
+    }
+    if {$macros > $most} {
+      set most $macros
+      set own $index
+    }
+    incr index
+  }
+  set region 1
+  set index -1
+  foreach group $groups {
+    incr index
+    if {$index == $own} continue
     incr region
-    if {$region == 1} continue
     set name $unit.u_clock_gate_region$region.u_icg
     set copy [odb::dbInst_create $block [$gate getMaster] $name]
     foreach pin {CLK ENA SE} {
@@ -163,11 +184,43 @@ clock_tree_synthesis -buf_list $clock_buffers \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance
 
+# SHARED TRUNK
+# The clock pin sits at the northwest corner, so the tree's first levels form one chain of buffers
+# from the pin to the middle of the core, and every sink's clock passes through all of them. The
+# builder sizes that chain by its own balance and may give it cells as small as BUFx4f. Each buffer
+# of the chain, up to the one that drives the first branching, that is smaller than the trunk cell
+# is set to it (clock_buffers runs from small to large). Every sink lies behind them, so the
+# insertion delay falls by the same amount everywhere and the balance below is kept.
+set net [[$block findBTerm clk] getNet]
+set shared_trunk {}
+while {1} {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] != 1} break
+  set inst [[lindex $loads 0] getInst]
+  if {[[$inst getMaster] getName] ni $clock_buffers} break
+  lappend shared_trunk $inst
+  set net [[$inst findITerm Y] getNet]
+}
+foreach inst $shared_trunk {
+  set size [lsearch $clock_buffers [[$inst getMaster] getName]]
+  if {$size >= [lsearch $clock_buffers $trunk_buffer]} continue
+  puts "shared trunk: [$inst getName] [[$inst getMaster] getName] to $trunk_buffer"
+  $inst swapMaster [$database findMaster $trunk_buffer]
+}
+
 # SRAM LEAVES
 # Each macro gets a leaf buffer of its own beside its clock pin. The buffer is fed from the net of
-# its unit's tree that lies nearest the macro among those whose arrival is that of the branches
-# feeding register leaves, so the macro is clocked with the flops. Nets behind a register gate are
-# passed by, because that gate's enable has nothing to do with the macro.
+# its unit's own tree that lies nearest the macro among those whose arrival is that of the branches
+# feeding register leaves, so the macro is clocked with the flops. That arrival is the mean over
+# the unit's gate and its regional copies, whose trees the builder balances together. Nets behind
+# a register gate are passed by, because that gate's enable has nothing to do with the macro.
+# The unit's own gate heads the region with most of its macros (REGIONAL UNIT GATES), so such a
+# net passes beside them.
 proc net_driver {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {
@@ -204,7 +257,9 @@ proc feeds_flops {net} {
 
 proc clock_arrival {pin} {
   with_output_to_variable text { report_arrival -scene slow -digits 2 $pin }
-  regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
   return [expr {($early + $late) / 2}]
 }
 
@@ -212,19 +267,36 @@ proc pin_of {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# The arrival at the inputs of the leaf buffers that drive flops, over the given tree nets.
+proc branch_arrivals {nets} {
+  set arrivals {}
+  foreach net $nets {
+    set driver [[net_driver $net] getInst]
+    if {[string match ICG* [[$driver getMaster] getName]] || ![feeds_flops $net]} continue
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        lappend arrivals [clock_arrival [pin_of $input]]
+      }
+    }
+  }
+  return $arrivals
+}
+
 estimate_parasitics -placement
 set dbu [$block getDbUnitsPerMicron]
 foreach {macro gated_net} $sram_clocks {
+  set gate [[net_driver $gated_net] getInst]
+  set unit [string range [$gate getName] 0 [expr {[string first .u_clock_gate [$gate getName]] - 1}]]
   set nets [tree_nets $gated_net]
-  set branch_arrivals {}
-  foreach net $nets {
-    if {$net eq $gated_net || ![feeds_flops $net]} continue
-    set leaf_buffer [[net_driver $net] getInst]
-    foreach input [$leaf_buffer getITerms] {
-      if {[$input isInputSignal]} {
-        lappend branch_arrivals [clock_arrival [pin_of $input]]
-      }
+  set unit_nets $nets
+  foreach copy $regional_copies {
+    if {[string match $unit.* $copy]} {
+      lappend unit_nets {*}[tree_nets [[[$block findInst $copy] findITerm GCLK] getNet]]
     }
+  }
+  set branch_arrivals [branch_arrivals $unit_nets]
+  if {![llength $branch_arrivals]} {
+    error "no branch of [$gate getName] or its copies drives flops"
   }
   set target [expr {[tcl::mathop::+ {*}$branch_arrivals] / [llength $branch_arrivals]}]
 
@@ -243,12 +315,16 @@ foreach {macro gated_net} $sram_clocks {
       }
     }
   }
+  if {$best eq ""} {
+    error "no net of [$gate getName]'s tree arrives within $sram_tap_window ps of [format %.1f $target] ps"
+  }
   $pin connect $best
   insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$macro getName]/clk] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name sram_clock -net_name sram_clock
-  puts [format "%s on %s, %.1f um away, branch arrival %.1f ps" [$macro getName] [$best getName] \
-    [expr {double($best_distance) / $dbu}] $target]
+  estimate_parasitics -placement
+  puts [format "%s on %s, %.1f um away, branch arrival %.1f ps, macro %.1f ps" [$macro getName] \
+    [$best getName] [expr {double($best_distance) / $dbu}] $target [clock_arrival [pin_of $pin]]]
 }
 
 bar_cells

@@ -82,6 +82,7 @@ set unit_gate_cell ICGx8DC_ASAP7_75t_SL  ;# drives the first level of its unit's
 set register_gate_cell ICGx2_ASAP7_75t_SL
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL ;# a BUFx4f on a macro clock pin took 56 ps and made it the latest sink
 set sram_tap_window 10          ;# ps around the arrival of the register branches
+set trunk_buffer BUFx12f_ASAP7_75t_SL  ;# the shared chain from the clock pin; BUFx16f loads its driver more
 set hold_margin 5               ;# ps at FF, the repair after the tree
 set eco_hold_margin 10          ;# ps at FF, the routed repair's aim. The routed stages read sign-off's extraction,
                                 ;# on which the flow's timer read the worst hold path as sign-off did; the aim keeps

@@ -1194,3 +1194,75 @@ edge and after it. The rows say how each finding was answered.
      - minor
      - Reworded: a rejected frame never holds the input for missing beats.
      - plan, front-end pipeline
+
+Review of the release 1.5 clock tree
+------------------------------------
+
+A reader with only the statement of work and the plan worked cases through
+the changed parts of the clock tree: the region that the unit's own gate
+keeps, the fixed size of the trunk's shared chain, the feed of each macro's
+clock buffer and the stage budget of release 1.5. The cases that came out
+correct were the effect of a uniform resize of the shared chain on skew, on
+hold between registers at FF and on port budgets counted from the mean
+(none, since every sink and the mean move together), and the stage table,
+which adds up to the latest sink. The rows say how each finding was
+answered.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A unit's macros can fall into different regions, so "the region with
+       most macros" may tie, a macro may be left far from its own gate's
+       tree, and the plan named no region for a unit without macros.
+     - major
+     - The plan now gives the tie rule (the first region with most macros,
+       the first region where there are none) and says that a macro outside
+       the own gate's region stays on the own gate however far its tree
+       lies, as in release 1.4. No macro ever goes below a copy, and
+       sign-off's ``rtl`` check compares every macro clock pin with the
+       RTL's gate. In release 1.5 the chosen nets lie 3.0 to 9.8 um from the
+       macros. Moving macros into a region was not taken.
+     - plan, clock tree; sign-off ``rtl``; tree stage log
+   * - O2
+     - "A net whose arrival is that of the branches feeding flops" read as a
+       leaf net below a register-level gate, which would put a macro behind
+       an unrelated enable, or one stage later than the flops.
+     - major
+     - The rule takes nets of the unit-level gate's tree above every
+       register-level gate only, and matches the net's driver output to the
+       input of the leaf buffers that drive flops, so the macro's buffer
+       stands level with them. The plan now says so. In release 1.5 the
+       later record macro arrives at 333.6 ps late, against 367.4 ps for
+       the latest flop.
+     - plan, clock tree; own clock report
+   * - O3
+     - A target taken over the unit's gate and its copies may clock a macro
+       up to 26 ps after the registers that write it, which takes hold
+       margin from the macro's inputs at FF.
+     - minor
+     - None in the rule. The macros' inputs are timed at every corner by
+       sign-off and repaired in the flow like any other hold path.
+     - sign-off ``slack``
+   * - O4
+     - The budget said the near gates were padded to the far ones, while the
+       near ingress gate was the earliest, and a gate reached at 285 ps did
+       not fit a latest flop of 367 ps.
+     - minor
+     - The text now gives the gates' arrivals from the routed layout (193 to
+       222 ps, and 260 ps for the CRC unit's gate, whose shallow tree the
+       builder pads) and says that the ingress tree is the deepest.
+     - plan, budget for the cap
+   * - O5
+     - Setting every buffer of the shared chain to BUFx12f would slow a
+       stage where the builder had chosen a larger cell.
+     - minor
+     - Only cells smaller than a BUFx12f are resized, in the script and in
+       the plan.
+     - plan, clock tree; tree stage script

@@ -538,18 +538,29 @@ four regions and the placement buffer, ingress and the forwarding buffer two
 each, so 13 unit-level gates head the unit trees. A copy has the unit's clock,
 enable and test enable and takes the loads (register-level gates, flops and
 macros) of its region. The unit's own gate keeps the region that holds most
-of the unit's macros, because sign-off compares a macro's clock pin with the
-RTL's gate, where a copy has no partner. The regions come from k-means on
+of the unit's macros (the first of them on a tie, and the first region in a
+unit without macros). Macros never go below a copy, because sign-off
+compares a macro's clock pin with the RTL's gate, where a copy has no
+partner, so a macro that falls in another region stays on the own gate,
+however far its tree then lies (release 1.4). The regions come from k-means on
 the load positions,
 started from the load farthest from the loads' centre and then from the load
 farthest from the centres chosen so far, so the split repeats exactly. Each
 unit-level gate is an ICGx8DC placed at the centre of what it clocks. Below
-each a tree of three or four buffer levels reaches the register-level gates
+each a tree of two to four buffer levels reaches the register-level gates
 and the unit's macros. A register-level gate drives its flops either directly
-or through one buffer that the tree builder adds below it. Each macro's clock
-pin gets a BUFx12f of its own, fed from the net of its own unit-level gate's
-tree whose arrival is that of the register-level gates, so the macros are
-clocked with the flops. The three small gates on ``clk`` (register bus,
+or through one or two buffer levels that the tree builder adds below it.
+Since the pin sits in the corner, the trunk's first buffers form one chain
+from the pin to its first branching near the middle of the core, which every
+sink passes. Each of them that the builder made smaller than a BUFx12f
+becomes a BUFx12f, so the insertion delay falls by the same amount at every
+sink. Each macro's clock pin gets a BUFx12f of its own. It is fed from a net
+of its own unit-level gate's tree above the register-level gates, the one
+nearest the macro among those whose driver's output arrives when the leaf
+buffers that drive flops take their input (the mean over the unit's gate and
+its copies), so the macro's buffer stands level with those leaf buffers and
+the macro is clocked with the flops. In release 1.5 the chosen nets pass
+within 10 um of every macro. The three small gates on ``clk`` (register bus,
 record tick, acknowledgment intake) and the 30 ungated flops are sinks of the
 same tree. The nets from the pin to the unit-level gates are routed at twice
 the spacing and minimum width.
@@ -584,8 +595,9 @@ stage's DEF, with the platform's one rules file and its via resistances. The
 rules file has a single RC model, so the same parasitics serve SS and FF.
 All routed clock figures below are read on that extraction.
 
-The stage budget at SS, from the routed layout of release 1.4 (latest
-flop, in records, below the records unit gate):
+The stage budget at SS, from the routed layout of release 1.5 (latest
+sink, a flop of the ingress unit, below the ingress unit gate and a register
+gate of 512 flops):
 
 .. list-table::
    :header-rows: 1
@@ -593,41 +605,48 @@ flop, in records, below the records unit gate):
    * - part
      - stages
      - arrival, late (ps)
-   * - pin to the unit gate, through the middle of the core
-     - 8 buffers
-     - 235
+   * - pin to the trunk's first branching, near the middle of the core
+     - 5 buffers (BUFx12f)
+     - 129
+   * - on to the unit gate, through two more branchings
+     - 2 buffers
+     - 193
    * - unit gate (ICGx8DC)
      - 1
-     - 257
+     - 215
    * - unit tree
      - 2 buffers
-     - 350
-   * - register-level gate (ICGx2), to the flop
+     - 286
+   * - register-level gate (ICGx2)
      - 1
-     - 379
+     - 310
+   * - tree below the register-level gate, to the flop
+     - 2 buffers
+     - 367
 
-The latest sink of all is the tag macro at 411.9 ps. The record macros stay
-on their unit's own gate, whose nearest branch at the register branches'
-arrival lies 110 and 133 um away, and the long wire to the macro's own
-clock buffer slows that branch's flops too. The middles of all sinks lie
-within 77 ps, the mean is 324 ps, and the latest sink is 61.9 ps over the
-cap. In release 1.3 the trunk reached the ingress gate through 6 buffers at
-186 ps, the mean was 307 ps and the latest sink 354.3 ps. On the repaired
-netlist the builder centres its trunk 22 um further east and adds a level,
-which the tree stage already shows: the builder's own report of the tree
-gives 350.1 to 390.0 ps, against 331.5 to 369.7 ps for the release 1.3
-netlist built again with the same flow.
+The middles of all sinks lie within 50.0 ps, the mean is 315.8 ps, and the
+latest sink is 367.4 ps, 17.4 ps over the cap; the record macros arrive at
+333.6 ps and the other macros with their units' flops. In release 1.3 the
+mean was 306.9 ps and the latest sink 354.3 ps. The builder's result swings
+with small changes of the placement: on the repaired netlist, two
+placements that differed only in where detailed placement had legalised a
+few cells gave trees whose own reports read 323.1 to 366.1 ps and 390.4 to
+423.4 ps, the second with BUFx4f and BUFx8 cells on the shared chain. The
+fixed size of the shared chain takes that part of the swing out.
 
 Budget for the cap
 ~~~~~~~~~~~~~~~~~~
 
-The unit-level gates are reached at 194 to 269 ps late, the near ones padded
-to the far ones' arrival, and every unit-level gate's latest flop lies
-between 349 and 379 ps. The builder's trunk takes every branch through the
-middle of the core, reached at 131 ps, and then back out to the gates, so
-the ingress gate 173 um from the pin is reached at 202 ps. The cap asks some
-30 ps more from every slow branch at once, since the builder balances them,
-and more from the record macros' branch.
+The unit-level gates are reached at 193 to 222 ps late, and the CRC unit's
+gate, whose tree is one level shallower, at 260 ps, since the builder pads
+its branch. Every unit-level gate's latest flop lies between 341 and 367 ps.
+The builder's trunk takes every branch through its first branching near the
+middle of the core, reached at 129 ps, and then back out to the gates, so
+the ingress gate 171 um from the pin is reached at 193 ps. Its tree is the
+deepest, with register-level gates of up to 512 flops that have two buffer
+levels below them. Some 2,800 sinks lie within 15 ps of the latest, so the
+cap asks some 20 ps more from every slow branch at once, since the builder
+balances them.
 
 Five structures were built to meet the cap and balanced, and none met it
 (clock tree record). The first three were read on the layout tool's own
@@ -639,8 +658,9 @@ extraction read at 378 ps). SLVT clock cells gave 354.3 ps on that
 extraction and 361.0 ps on sign-off's (release 1.2). The regional copies of
 four unit gates with the clock layer range, which the release keeps, gave
 354.3 ps on sign-off's extraction in release 1.3. On the repaired netlist
-of release 1.4 they gave 378.1 ps with the record macros below a copy, and
-give 411.9 ps with the macros on their own gate.
+of release 1.4 they gave 411.9 ps with the record macros on their own gate
+far from its tree, and with the own gate heading the macros' region and the
+shared chain at BUFx12f they give 367.4 ps in release 1.5.
 
 Port paths to the unit gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

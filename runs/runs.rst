@@ -381,3 +381,40 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 30,764 (sign-off's cells and macros)
      - release 1.4
+   * - release 1.5 layout, wide trunk wire (copy of the flow, not kept)
+     - routed, own clock report (latest sink 365.9 ps)
+     - +18.9 (flow)
+     - 0
+     - +10.3 (flow)
+     - 0
+     - 0
+     - not read
+     - release 1.5
+   * - release 1.5 first release build, commit aaf3bd7
+     - ``make signoff`` from a clean checkout with ``--release`` (SIGNOFF
+       FAIL, 29 passed, ``record`` failed on the excepted endpoints)
+     - +12.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 30,743 (sign-off's cells and macros)
+     - release 1.5
+   * - release 1.5 layout, sign-off record run (same DEF)
+     - sign-off ``--only`` nine checks with ``--record`` (PARTIAL, 9 passed)
+     - +12.3
+     - 0
+     - +10.2
+     - n/a
+     - not run
+     - 30,743 (sign-off's cells and macros)
+     - release 1.5
+   * - release 1.5, release run on the same build at commit 0690abe
+     - sign-off ``--release`` (SIGNOFF PASS, 30 passed)
+     - +12.3
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 30,743 (sign-off's cells and macros)
+     - release 1.5

@@ -126,6 +126,88 @@ foreach {unit count} $regional_gates {
   }
 }
 
+# REGISTER GATE COPIES
+# Placement can spread the flops of a register-level gate over tens of microns. The builder then
+# puts one or two buffer levels below the gate, and those flops come out later than the rest of
+# their unit. A register-level gate whose flops span more than register_gate_span is split by
+# k-means into the fewest groups that each stay within it. Each further group gets a copy of the
+# gate on the same clock, enable and test enable, and every gate stands at the centre of its flops.
+proc load_span {loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+}
+
+proc place_at_centre {inst loads} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign [$load getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $inst setLocation [expr {round($sum_x / [llength $loads])}] [expr {round($sum_y / [llength $loads])}]
+  $inst setPlacementStatus PLACED
+}
+
+set split_gates 0
+set gate_copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]] || [string match *.u_icg [$gate getName]]} continue
+  set loads {}
+  set flops_only 1
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isOutputSignal]} continue
+    set master [[$load getInst] getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || ![$master isSequential]} {
+      set flops_only 0
+    }
+    lappend loads $load
+  }
+  if {!$flops_only || [llength $loads] < 2 || [load_span $loads] <= $register_gate_span} continue
+  for {set count 2} {$count <= [llength $loads]} {incr count} {
+    set groups [load_regions $loads $count]
+    set widest 0.0
+    foreach group $groups {
+      if {[llength $group]} {
+        set widest [expr {max($widest, [load_span $group])}]
+      }
+    }
+    if {$widest <= $register_gate_span} break
+  }
+  incr split_gates
+  set index 0
+  foreach group $groups {
+    if {![llength $group]} continue
+    incr index
+    if {$index == 1} {
+      place_at_centre $gate $group
+      continue
+    }
+    set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_copy$index]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block [$gate getName]_copy$index.gclk]
+    $net setSigType CLOCK
+    [$copy findITerm GCLK] connect $net
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+    }
+    place_at_centre $copy $group
+    incr gate_copies
+  }
+}
+puts "register gate copies: $gate_copies for $split_gates gates"
+
 # SRAM CLOCK PINS
 # The tree builder puts the macros on a tree of their own, well ahead of the flops. Their clock
 # pins are taken off before the tree is built and joined to the register tree afterwards.

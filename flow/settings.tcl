@@ -77,9 +77,10 @@ set clock_cluster_size 24       ;# register gates and flops under one leaf buffe
 set clock_cluster_diameter 60   ;# um
 set clock_buffer_distance 80    ;# um between tree cells, against about 130 in the stock tree
 set trunk_units {u_ingress u_crc32c u_order u_records u_ackpath u_pbuf u_fbuf}
-set regional_gates {u_records 4 u_pbuf 2 u_ingress 2 u_fbuf 2}   ;# units whose gate gets a copy for each further region
+set regional_gates {u_records 4 u_pbuf 2 u_ingress 3 u_fbuf 2}   ;# units whose gate gets a copy for each further region
 set unit_gate_cell ICGx8DC_ASAP7_75t_SL  ;# drives the first level of its unit's tree directly
 set register_gate_cell ICGx2_ASAP7_75t_SL
+set register_gate_span 20      ;# um, widest spread of a register-level gate's flops
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL ;# a BUFx4f on a macro clock pin took 56 ps and made it the latest sink
 set sram_tap_window 10          ;# ps around the arrival of the register branches
 set trunk_buffer BUFx12f_ASAP7_75t_SL  ;# the shared chain from the clock pin; BUFx16f loads its driver more

@@ -1266,3 +1266,105 @@ answered.
      - Only cells smaller than a BUFx12f are resized, in the script and in
        the plan.
      - plan, clock tree; tree stage script
+
+Review of the release 1.6 clock tree
+------------------------------------
+
+A reader with only the statement of work and the plan worked cases through
+the changed parts of the clock tree: the third ingress region, the split of
+spread register-level gates, the stage budget of release 1.6 and the budget
+for the cap. The cases that came out correct were the gate counts of the
+unit regions, the split's effect on enables, test enables and the gated
+share (none, since every flop keeps a gate with the same enable), its end
+for gates of two or three flops, the macros (which never go below a copy),
+the rising arrivals of the stage table and its sum, the sink counts, and
+the skew against its limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The stage table ends at 353.8 ps and 191 sinks lie over 350 ps, with
+       a floor of about 347 ps, and the plan had no step that closes the
+       cap. Taking one of the six padding buffers off the acknowledgment
+       intake branch would bring its flops to about 339 ps.
+     - major
+     - None in the flow. Taking padding out of every late branch on the
+       routed layout was worked through on release 1.6: each late branch
+       shares its padding with sinks near the earliest arrival, so only six
+       buffers could go without widening the skew, the intake branch's among
+       them, and the latest sink would move from 353.8 to 353.2 ps (records).
+       The plan now says so, and the cap stays open with its figure.
+     - signoff/pending; clock tree record, release 1.6
+   * - P2
+     - The flops behind the acknowledgment intake gate are port registers.
+       Read as a middle 5% below their late arrival (353.8 / 1.05) they lie
+       30.15 ps from the mean, over the 30 ps rule.
+     - major
+     - The middle is the mean of the early and late arrivals, and the early
+       path sees a different slew, so the gap is larger than 5% (25.4 ps at
+       that flop). The own clock report puts every port register within
+       21.6 ps of the mean at SS and 13.5 ps at FF, and sign-off's
+       ``clocks`` check measures it. The plan now gives the gap and the
+       figure.
+     - own clock report; sign-off ``clocks``
+   * - P3
+     - The clock section counted 14 unit-level gates, while the scan section
+       said every register-level gate lies below one of 17, and the latest
+       path runs through the acknowledgment intake gate, which was not among
+       the 14.
+     - major
+     - The three small gates on ``clk`` and the APB slave's gate count as
+       unit-level gates. The scan section now gives release 1.6's 18 (14
+       heading the unit trees, three small gates, the APB gate) and 3,783
+       register-level gates below them, as the own static figures count.
+     - plan, clock gating and clock tree; own static figures
+   * - P4
+     - "k-means into the fewest groups" named no search or start, and
+       "centre" could be the centroid or the middle of the box, so two
+       readers could build different gates.
+     - minor
+     - The plan now says the group count rises from two until every group
+       fits, the centres start as for the unit regions, and every gate
+       stands at the centroid of its flops, as the tree stage does.
+     - plan, clock tree; tree stage script
+   * - P5
+     - The rule did not say which unit-level gate drives a copy whose
+       flops lie in another region.
+     - minor
+     - A copy takes the original gate's clock net, so it hangs in the same
+       unit-level gate's tree. The plan now says so.
+     - plan, clock tree
+   * - P6
+     - The budget mixed late arrivals and middles (macro arrivals, the
+       spread within a unit, the ratio to the estimate), so the figures
+       did not check against each other.
+     - minor
+     - Each figure is now marked late or a middle, and the ratio is given
+       against the placement estimates (350.0 to 385.9 ps late), not the
+       builder's own report.
+     - plan, budget for the cap
+   * - P7
+     - The size section still said the builder adds a buffer below a gate
+       whose flops lie far apart.
+     - minor
+     - It now says that such a gate is split, so no buffer stands below a
+       register-level gate.
+     - plan, size
+   * - P8
+     - The port-path budget used release 1.3's gate arrivals and a 10 ps
+       early offset, where the early arrival trails by 20 ps or more, and
+       gave no figure for the enables of the new copies.
+     - minor
+     - The budget now uses release 1.6's gate arrivals, the measured early
+       offset (25 to 30 ps) and the worst setup from a port at SS to a
+       unit-level gate (41.7 ps), a register-level gate (32.1 ps) and a
+       copy (30.9 ps), as the flow's timer reads them on sign-off's
+       extraction.
+     - plan, port paths to the unit gates; sign-off ``slack``

@@ -135,8 +135,9 @@ Area that serves no function was looked for. The taps are placed with a tap
 distance of 25 um. With 50 um the floorplan check found 23,113 cells farther
 than the kit's 30 um latch-up reach from a tap in their own row, so the
 setting stays. Synthesis leaves one tie cell. The
-register-level gates drive about six flops each, and the tree builder adds
-a buffer below a gate only where its flops lie far apart.
+register-level gates drive about six flops each. A gate whose flops
+spread over more than 20 um is split at the tree stage (clock tree), so no
+buffer stands below a register-level gate.
 
 Front-end pipeline
 ------------------
@@ -461,9 +462,11 @@ infers register-level gates below the unit gates from valid-qualified register
 enables. The gates' test enables take ``scan_en``. At least 85% of flops are
 behind a clock gate, counted as flops whose clock passes a register-level or
 unit-level gate, and every register-level gate lies below a unit-level gate.
-We aim at 92%. In release 1.4, 21,921 of the 21,956 flops (99.84%) are
-behind a gate, and all 3,573 register-level gates lie below one of the 17
-unit-level gates. Synthesis groups about six flops under a register gate. A grouping of at least 16 flops a gate was measured and not
+We aim at 92%. In release 1.6, 21,921 of the 21,956 flops (99.84%) are
+behind a gate, and all 3,783 register-level gates lie below one of 18
+unit-level gates: the 14 that head the unit trees, the three small gates on
+``clk`` (register bus, record tick and acknowledgment intake) and the APB
+slave's gate on ``apb_clk``. Synthesis groups about six flops under a register gate. A grouping of at least 16 flops a gate was measured and not
 taken, because it raised the latest clock sink by 21 ps for 268 um\ :sup:`2`
 of routed area.
 
@@ -523,8 +526,10 @@ late arrival of the latest sink at SS, with the 5% late derate, since that is
 the most the neighbour must wait for. In the figures below a sink's arrival
 is the middle of its early and late arrival (5% early and 5% late derate on
 cells and wires), and skew is the spread of these middles. The latest sink is
-its late arrival, which lies 5% of the nominal arrival, about 17 ps, above
-the middle at SS.
+its late arrival. It lies at least 5% of the nominal arrival above the
+middle at SS, and more where the early and late paths see different slews
+(25.4 ps at the latest sink of release 1.6). Figures marked late are late
+arrivals, the rest are middles.
 
 Every cell of the clock network is SLVT: the tree buffers, the unit gates,
 the register-level gates and the macros' leaf buffers. Flops stay on RVT. At
@@ -534,8 +539,8 @@ SS and 20 ps of input slew an SLVT BUFx16f takes 32.4 ps at 46 fF against
 
 The tree has three parts. The trunk runs from the pin to the unit-level
 gates: the seven unit gates and regional copies of four of them. Records has
-four regions and the placement buffer, ingress and the forwarding buffer two
-each, so 13 unit-level gates head the unit trees. A copy has the unit's clock,
+four regions, ingress three, and the placement buffer and the forwarding
+buffer two each, so 14 unit-level gates head the unit trees. A copy has the unit's clock,
 enable and test enable and takes the loads (register-level gates, flops and
 macros) of its region. The unit's own gate keeps the region that holds most
 of the unit's macros (the first of them on a tie, and the first region in a
@@ -547,9 +552,19 @@ the load positions,
 started from the load farthest from the loads' centre and then from the load
 farthest from the centres chosen so far, so the split repeats exactly. Each
 unit-level gate is an ICGx8DC placed at the centre of what it clocks. Below
-each a tree of two to four buffer levels reaches the register-level gates
-and the unit's macros. A register-level gate drives its flops either directly
-or through one or two buffer levels that the tree builder adds below it.
+each a tree of one to seven buffer levels reaches the register-level gates
+and the unit's macros. A register-level gate drives its flops directly.
+Where placement spreads the flops of a register-level gate over more than
+20 um (the half-perimeter of their box), the tree stage splits them by
+k-means, with the group count rising from two until every group stays
+within 20 um and the centres started as for the unit regions. Each further
+group gets a copy of the gate on the same clock net, enable and test enable,
+so the copy hangs in the same unit-level gate's tree as the original. Every
+such gate and copy stands at the centroid of its flops. Without the split
+the builder puts one or two buffer levels below a spread gate, and those
+flops come out later than the rest of their unit. On the present
+netlist 192 gates get 210 copies, and 3,783 register-level gates hang below
+the unit-level and small gates.
 Since the pin sits in the corner, the trunk's first buffers form one chain
 from the pin to its first branching near the middle of the core, which every
 sink passes. Each of them that the builder made smaller than a BUFx12f
@@ -559,22 +574,19 @@ of its own unit-level gate's tree above the register-level gates, the one
 nearest the macro among those whose driver's output arrives when the leaf
 buffers that drive flops take their input (the mean over the unit's gate and
 its copies), so the macro's buffer stands level with those leaf buffers and
-the macro is clocked with the flops. In release 1.5 the chosen nets pass
-within 10 um of every macro. The three small gates on ``clk`` (register bus,
-record tick, acknowledgment intake) and the 30 ungated flops are sinks of the
-same tree. The nets from the pin to the unit-level gates are routed at twice
+the macro is clocked with the flops. In release 1.6 the chosen nets pass
+3.4 to 21.8 um from the macros. The three small gates on ``clk`` (register bus,
+record tick, acknowledgment intake), which count as unit-level gates, and
+the 30 ungated flops are sinks of the same tree. The nets from the pin to the unit-level gates are routed at twice
 the spacing and minimum width.
 
 The tree builder balances every sink of ``clk`` to the latest, within a skew
 limit of 50 ps of its own, and pads the branches that come out early. A
 regional copy therefore lowers the latest sink only where it shortens the
 slowest branches, and the copies are kept to the four units whose trees were
-slowest below their gates. Copies for every region of about 80 um in all
-units (release 1.1) were padded back to the slowest branch, and copies for
-six units with three regions in ingress lost 6 ps at the routed stage
-against the four units here. A skew limit of 70 ps in place of 50 left the
-latest sink where it was, because the builder found nothing to gain from the
-room.
+slowest below their gates. The number of regions of each unit was settled on
+routed layouts of one placement, which the clock tree record lists. Skew
+limits of 30 and 63 ps in place of 50 gave the same tree.
 
 The router's clock layer range is M5 to M7. It applies to every clock net
 that reaches no clock pin of a register or macro, which is the trunk and the
@@ -595,9 +607,9 @@ stage's DEF, with the platform's one rules file and its via resistances. The
 rules file has a single RC model, so the same parasitics serve SS and FF.
 All routed clock figures below are read on that extraction.
 
-The stage budget at SS, from the routed layout of release 1.5 (latest
-sink, a flop of the ingress unit, below the ingress unit gate and a register
-gate of 512 flops):
+The stage budget at SS, from the routed layout of release 1.6. The latest
+sinks, at 353.8 ps, are flops below the acknowledgment intake gate, one of
+the small gates on ``clk``, and flops of a records region. The first path:
 
 .. list-table::
    :header-rows: 1
@@ -605,79 +617,79 @@ gate of 512 flops):
    * - part
      - stages
      - arrival, late (ps)
-   * - pin to the trunk's first branching, near the middle of the core
-     - 5 buffers (BUFx12f)
-     - 129
-   * - on to the unit gate, through two more branchings
-     - 2 buffers
-     - 193
-   * - unit gate (ICGx8DC)
+   * - pin to the trunk's first branching
+     - 3 buffers (BUFx12f)
+     - 77
+   * - on through the trunk
+     - 3 buffers
+     - 152
+   * - padding that the builder adds to balance the branch
+     - 6 buffers
+     - 244
+   * - leaf buffer
      - 1
-     - 215
-   * - unit tree
-     - 2 buffers
-     - 286
-   * - register-level gate (ICGx2)
+     - 263
+   * - acknowledgment intake gate (ICGx2)
      - 1
-     - 310
-   * - tree below the register-level gate, to the flop
+     - 285
+   * - its tree
      - 2 buffers
-     - 367
+     - 333
+   * - register-level gate (ICGx2), to the flop
+     - 1
+     - 354
 
-The middles of all sinks lie within 50.0 ps, the mean is 315.8 ps, and the
-latest sink is 367.4 ps, 17.4 ps over the cap; the record macros arrive at
-333.6 ps and the other macros with their units' flops. In release 1.3 the
-mean was 306.9 ps and the latest sink 354.3 ps. The builder's result swings
-with small changes of the placement: on the repaired netlist, two
-placements that differed only in where detailed placement had legalised a
-few cells gave trees whose own reports read 323.1 to 366.1 ps and 390.4 to
-423.4 ps, the second with BUFx4f and BUFx8 cells on the shared chain. The
-fixed size of the shared chain takes that part of the swing out.
+The middles of all sinks lie within 47.6 ps, the mean is 306.8 ps, and the
+latest sink is 353.8 ps late, 3.8 ps over the cap. The port registers lie
+within 21.6 ps of the mean, the farthest of them a flop behind the
+acknowledgment intake gate. The macros arrive at 328.6 to 347.8 ps late,
+the latest of them the record macro.
 
 Budget for the cap
 ~~~~~~~~~~~~~~~~~~
 
-The unit-level gates are reached at 193 to 222 ps late, and the CRC unit's
-gate, whose tree is one level shallower, at 260 ps, since the builder pads
-its branch. Every unit-level gate's latest flop lies between 341 and 367 ps.
-The builder's trunk takes every branch through its first branching near the
-middle of the core, reached at 129 ps, and then back out to the gates, so
-the ingress gate 171 um from the pin is reached at 193 ps. Its tree is the
-deepest, with register-level gates of up to 512 flops that have two buffer
-levels below them. Some 2,800 sinks lie within 15 ps of the latest, so the
-cap asks some 20 ps more from every slow branch at once, since the builder
-balances them.
+The unit-level gates are reached at 170 to 225 ps late, and the CRC unit's
+gate, whose tree is shallower, at 269 ps late, since the builder pads its
+branch. The small gates are reached at 257 to 285 ps late. The builder
+balances its branches on its own wire estimates. On the placement estimates
+at the tree stage the sinks lie at 350.0 to 385.9 ps late, and routed on
+sign-off's extraction each arrives at 85 to 93% of that. Branches of long
+wires lie at the low end and padded branches, whose buffers stand close
+together, at the high end, so the latest sinks are flops behind padding.
+Within each unit the late arrivals spread over up to 50 ps. 191 sinks lie
+over 350 ps late, 143 of them in records, 33 in ingress and 15 behind the
+acknowledgment intake gate, and 450 within 5 ps of the latest. The present
+trees allow no less than about 347 ps late, the forwarding buffer's own gate
+at 170 ps and its tree with the macros at 177 ps below it. A buffer chain
+straight from the pin, at 26 ps a stage, would reach that gate at about
+181 ps, no sooner than the builder's trunk. Padding cannot be taken out of
+the late branches on the routed layout without widening the skew, since
+every late branch shares its padding with sinks near the earliest arrival.
 
-Five structures were built to meet the cap and balanced, and none met it
-(clock tree record). The first three were read on the layout tool's own
-extraction, which reads a clock path faster than sign-off's: regional unit
-gates in every unit (498.9 ps routed, LVT, release 1.1), register gates sized
-to drive their flops (428.8 ps routed, LVT) and a trunk drawn on five-fold
-wire (415.8 ps routed in LVT, and 334 ps in SLVT, which sign-off's
-extraction read at 378 ps). SLVT clock cells gave 354.3 ps on that
-extraction and 361.0 ps on sign-off's (release 1.2). The regional copies of
-four unit gates with the clock layer range, which the release keeps, gave
-354.3 ps on sign-off's extraction in release 1.3. On the repaired netlist
-of release 1.4 they gave 411.9 ps with the record macros on their own gate
-far from its tree, and with the own gate heading the macros' region and the
-shared chain at BUFx12f they give 367.4 ps in release 1.5.
+Trees of earlier releases missed the cap by more: 354.3 ps in release 1.3
+and 367.4 ps in release 1.5, whose latest sink lay two buffer levels below a
+register-level gate with its flops spread over 77 um (clock tree record and
+release records).
 
 Port paths to the unit gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A unit gate's enable is timed to the gate's own clock pin, while port delays
-count from the mean arrival at the flops. In release 1.3 the large units'
-gates are reached at 186 to 220 ps and the mean lies at 307 ps, so a gate is
-clocked about 90 to 120 ps before the mean on the late arrival, and some
-10 ps more on the early arrival, at which the gate's enable is checked. The
-path from ``axi_bvalid`` to a placement buffer gate therefore has 943 ps less
-the 515 ps input budget, the 100 to 130 ps between gate and mean, the gate's
-setup and the 28 ps uncertainty. Each regional copy adds a load to its unit's
-enable net, which the repairs buffer. In release 1.3 the worst enable of a
-unit-level gate meets setup at SS by 80 ps (``axi_bvalid`` to the placement
-buffer's first gate) and that of a regional copy by 132 ps. The register-level gates are
-reached some 30 ps before their flops, and their enables from the ports are
-among the worst setup paths.
+count from the mean arrival at the flops. In release 1.6 the unit-level
+gates are reached at 170 to 225 ps late and the mean (a middle) lies at
+306.8 ps. A gate's early arrival, at which its enable is checked, lies some
+25 to 30 ps before its late one (175.2 and 203.9 ps at the placement
+buffer's gate), so a gate is clocked about 105 to 165 ps before the mean on
+the early arrival. The path from ``axi_bvalid`` to a placement buffer gate
+therefore has 943 ps less the 515 ps input budget, that gap, the gate's
+setup and the 28 ps uncertainty. Each regional copy, and each copy of a
+register-level gate, adds a load to its enable net, which the repairs
+buffer. The register-level gates are reached some 30 ps before their flops,
+and their enables from the ports are among the worst setup paths. On the
+routed layout of release 1.6 the flow's timer, on sign-off's extraction,
+reads the worst setup from a port at SS as 41.7 ps to a unit-level gate,
+32.1 ps to a register-level gate and 30.9 ps to a copy, all three from
+``ack_in_tvalid``.
 
 The grid has M1 and M2 rails, M5, M6 and M7 straps at a pitch that leaves
 signal tracks, and an M8 and M9 mesh. Bumps sit on a 50 um grid over the

@@ -1101,3 +1101,98 @@ the tree stage, at global route and on sign-off's extraction, and routed. It
 lowers the latest sink from 361.0 to 354.3 ps on sign-off's extraction and
 misses the cap by 4.3 ps. J3 goes into release 1.3, and the cap stays listed
 with this figure and cause.
+
+Release 1.6: copies of spread register gates
+--------------------------------------------
+
+In release 1.5 the latest sink (367.4 ps) was a flop two BUFx4f levels below
+a register-level gate, ``clockgate$_829``, whose five flops lay 77 um apart.
+The gate's output left at 309.9 ps and its flops were reached at 367.0 to
+367.4 ps, 57 ps later. In that routed tree 176 of the 3,573
+register-level gates had buffer levels below them. On the placed layout
+their flops spread over a half-perimeter of 14 to 67 um (one level, 145
+gates) and 62 to 139 um (two levels, 31 gates), while the gates without a
+level below them spread over at most 36 um, 90% of them within 10 um. The
+flops below these gates held the latest sink, and the builder's balance
+brought the rest of the tree close to it.
+
+The tree stage now splits every register-level gate whose flops span more
+than 20 um into the fewest k-means groups that each stay within it, gives
+each further group a copy of the gate on the same clock, enable and test
+enable, and places every gate at the centre of its flops (commit 0c34f4c).
+On the release 1.5 placement 192 gates get 210 copies. Ingress, whose tree
+below its gate was still the deepest, gets a third region.
+
+All runs below start from the same placed database. Figures are our clock
+report on sign-off's extraction, at the routed stage (before the routed
+repair) and after it, late at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - routed stage
+     - after the repair
+   * - release 1.5 (ingress in two regions)
+     - 377.8 ps
+     - 367.4 ps
+   * - ingress in three regions
+     - 358.9 ps
+     - not run
+   * - register gate copies
+     - 364.1 ps
+     - 364.2 ps
+   * - both (release 1.6)
+     - 353.7 ps
+     - 353.8 ps, mean 306.8, skew 47.6
+   * - both, records in five regions
+     - 378.5 ps
+     - not run
+   * - both, records five and placement buffer three regions
+     - 357.7 ps
+     - not run
+   * - both, a span of 12 um
+     - 355.9 ps
+     - not run
+   * - both, leaf clusters of 32
+     - 367.0 ps
+     - not run
+   * - both, a slew aim of 85 ps at SS
+     - 356.7 ps
+     - 356.9 ps
+   * - both, the builder without timing
+     - 402.4 ps
+     - not run
+   * - both, skew limits of 30 or 63 ps
+     - 353.7 ps
+     - 353.8 ps (30 ps)
+
+The builder's own report at the tree stage reads the release 1.6 tree at
+339.9 to 371.1 ps:
+
+.. code-block:: text
+
+   [INFO CTS-0901]  Latency 339.9 - 371.1 ps, skew 31.1 ps, largest slew at a register 56.9 ps, wire 43490 um
+   [INFO CTS-0995] The tree is deep. Paths lose less if cells that lie far apart are joined in twos to fours, so it is built that way.
+
+Routed, each sink arrives at 85 to 93% of its placement estimate at the tree
+stage, and padded branches, whose buffers stand within a few microns of each
+other, lie at the high end. The latest sinks (353.8 ps) are flops behind the
+acknowledgment intake gate, whose branch carries six padding buffers, and
+flops of the third records region. Two more ideas were tried and not kept.
+
+- Buffer chains from the shared chain straight to each unit-level gate, each
+  gate taking the tap and chain length that brings its latest flop to a
+  common target. The choice of taps did not settle: each round changed the
+  loads of the shared chain and moved every gate's arrival, and after six
+  rounds the tree stage read 152 to 428 ps. It was not routed.
+- Taking padding buffers out of late branches on the routed database. Every
+  late branch shares its padding with sinks near the earliest arrival, so
+  only six buffers could go without widening the skew, and the latest sink
+  would have moved from 353.8 to 353.2 ps. It was not built.
+
+The release 1.6 tree lowers the latest sink from 367.4 to 353.8 ps on
+sign-off's extraction, 0.5 ps under release 1.3's 354.3 ps, and misses the
+cap by 3.8 ps. The forwarding buffer's own gate, reached at 170 ps with a
+tree of 177 ps below it, puts a floor of about 347 ps under the present
+trees.

@@ -13,7 +13,7 @@ Clocks
   port budget counts from the mean clock arrival at the block's registers,
   as sign-off counts it, so the stream and host neighbours and the MAC must
   be balanced to that mean, not to the 350 ps cap. The block misses the cap
-  by 17.4 ps at SS, and the figures below are what the top must balance to.
+  by 3.8 ps at SS, and the figures below are what the top must balance to.
 
 .. list-table:: ``clk`` arrival at the block's 21,879 sinks, routed layout
    :header-rows: 1
@@ -25,30 +25,30 @@ Clocks
      - skew (ps)
      - port registers from the mean (ps)
    * - SS
-     - 291.7
-     - 315.8
-     - 367.4
-     - 50.0
-     - 24.2
+     - 280.9
+     - 306.8
+     - 353.8
+     - 47.6
+     - 21.6
    * - FF
-     - 191.5
-     - 205.9
-     - 237.8
-     - 30.3
-     - 14.4
+     - 189.0
+     - 203.8
+     - 233.1
+     - 26.9
+     - 13.5
 
 The latest figure includes the 5% late derate. Earliest, mean and skew are
 the middle of the early and late arrivals, and the last column is the
 largest distance of a port register's middle from the mean. They come from
-our clock report (``make clock-report``) on the routed layout of release 1.5
+our clock report (``make clock-report``) on the routed layout of release 1.6
 with sign-off's extraction, which the flow and the hand-off parasitics now
 use. The hand-off constraints carry the registers' mean arrival from the
 hand-off parasitics (section Views).
 
 - ``apb_clk`` is 10 ns and asynchronous to ``clk``. The block synchronises
   every crossing itself. Its 87 sinks, the APB slave's flops, arrive at a
-  mean of 115.1 ps at SS and 67.8 ps at FF on the routed layout of release
-  1.5, as the hand-off constraints give them.
+  mean of 116.3 ps at SS and 68.3 ps at FF on the routed layout of release
+  1.6, as the hand-off constraints give them.
 - In scan shift both clocks run at 10 ns.
 
 Resets
@@ -266,10 +266,11 @@ supply straps and M9 only the supply pins, so the top can route between them
 on both layers. The abstract has no antenna figures.
 
 The flow places the signal pins from the netlist, inside the edges and
-layers of the design plan, so a change of RTL moves them. In release 1.5,
-1,997 of the 2,081 pins of the abstract lie elsewhere on their edge than in
-release 1.4 (median 3.6 um, at most 55.8 um). A top routed to an earlier
-abstract must take the new one.
+layers of the design plan, so a change of RTL moves them. Release 1.6
+changes no RTL and no placement, and its abstract is that of release 1.5.
+Against release 1.4, 1,997 of the 2,081 pins lie elsewhere on their edge
+(median 3.6 um, at most 55.8 um), so a top routed to that abstract must take
+the new one.
 
 The timing models are written one corner per session, from the constraints
 without driving cells. Their setup and hold checks hold the block's own
@@ -282,9 +283,9 @@ is written.
 The standalone constraints need no helper script. Port delays count from the
 edge at the clock port. Each file gives the registers' mean arrival at its
 corner and the early and late arrival of the register nearest that mean, and
-the delays include them. In the views of release 1.5 these are 315.8 ps
-(289.3 early, 342.4 late) on ``clk`` and 115.1 ps on ``apb_clk`` at SS, and
-205.9 ps on ``clk`` and 67.8 ps on ``apb_clk`` at FF.
+the delays include them. In the views of release 1.6 these are 306.8 ps
+(281.3 early, 332.4 late) on ``clk`` and 116.3 ps on ``apb_clk`` at SS, and
+203.8 ps on ``clk`` and 68.3 ps on ``apb_clk`` at FF.
 
 The model does not carry the bound on ``rst_n`` and ``apb_rst_n``, which is
 one core period from the pin with the clock latency ignored. It turns that
@@ -293,4 +294,8 @@ bound into a check against ``clk`` that counts the latency, so it reads about
 the reset wires itself.
 
 ``make handoff-check`` times every port three ways and compares the slacks
-(see the run record on the hand-off views).
+(see the run record on the hand-off views). On the views of release 1.6 one
+port misses its 10 ps bound with the model on the unsafe side: the SS
+model reads 95.1 ps of setup slack at ``rx_tuser[0]``, where the block reads
+80.0 ps. A top should take 15 ps off that port's setup arc until the cause
+is found. Every other port is within 10 ps.

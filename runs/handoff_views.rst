@@ -162,3 +162,35 @@ Release 1.1
 side (114.33 ps of setup slack against 121.52 ps in the block at SS, 31.46
 against 39.15 ps of hold at FF). The negative case was not run again on
 these views.
+
+Release 1.6
+-----------
+
+``make views`` and ``make handoff-check`` on the layout of release 1.6
+(commit 0c34f4c, whose placement and abstract are those of release 1.5).
+The LEF abstract is unchanged and both Liberty models are new. The check
+fails on one port, with the model on the unsafe side:
+
+.. code-block:: text
+
+   hold, model against block, inputs: 621 ports, largest difference +4.01 ps (ack_in_tdata[51])
+   hold, model against block, outputs: 1406 ports, largest difference -0.48 ps (ack_out_tdata[22])
+   setup, block against own, inputs: 621 ports, largest difference +1.65 ps (ack_in_tdata[32])
+   setup, block against own, outputs: 1406 ports, largest difference -1.65 ps (fwd_tdata[183])
+   setup, model against block, inputs: 621 ports, largest difference +15.11 ps (rx_tuser[0])
+   setup, model against block, outputs: 1406 ports, largest difference -0.93 ps (ack_out_tdata[30])
+   1 differences over 10 ps, first: rx_tuser[0] setup: model 95.10 against block 79.99 ps
+   handoff check: FAIL
+
+``rx_tuser[0]`` was already the largest difference of release 1.5 (+3.74
+ps). Its worst path ends at ``u_ingress.rx_ready`` through the port's input
+buffer, which drives a long net (59.9 ps), and the block reads it at 80.0 ps
+of slack in both the static timer and the layout tool. With the hand-off
+constraints stripped of their driving cells, as the model is written, and
+the port and clock transitions set to the model's lookup points (23.5 and
+20.2 ps), the block reads 82.5 ps, which is the same path less the driver
+delays that the wrapper adds back. The model's setup arc at those points is
+104.9 ps, where the block's path gives about 119.9 ps. The error therefore
+lies in the model writer's arc for this port, not in the constraints, and
+its cause was not traced further. The bound stays at 10 ps and the miss is
+listed. The negative case was not run again on these views.

@@ -595,8 +595,8 @@ register-level gate's net counts as a leaf net. The platform's layer
 resistance is 46 ohm/um on M2 and 36 on M3, about 20 on M4 and M5, and 11.9
 and 12.5 on M6 and M7, all at minimum width. The range is a preference, and
 pin access and congestion leave part of the upper levels' wire below M5. In
-release 1.4, 98.9% of the trunk's wire and 62.0% of the upper levels' lies on
-M5 to M7, against 13.4% of the leaf nets'. The tree builder is not given the
+release 1.6, 98.0% of the trunk's wire and 68.7% of the upper levels' lies on
+M5 to M7, against 4.3% of the leaf nets' (``make clock-layers``). The tree builder is not given the
 range, since with it the tree came out 12.6 ps later at the tree stage and
 28 ps later routed.
 
@@ -666,11 +666,6 @@ straight from the pin, at 26 ps a stage, would reach that gate at about
 the late branches on the routed layout without widening the skew, since
 every late branch shares its padding with sinks near the earliest arrival.
 
-Trees of earlier releases missed the cap by more: 354.3 ps in release 1.3
-and 367.4 ps in release 1.5, whose latest sink lay two buffer levels below a
-register-level gate with its flops spread over 77 um (clock tree record and
-release records).
-
 Port paths to the unit gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -712,9 +707,9 @@ Power is judged at the typical corner. Flops stay off SLVT, since an SLVT
 flop leaks a hundred times what an RVT one does and there are about 22,000
 of them.
 The clock cells are SLVT. In the typical Liberty an SLVT ICGx2 leaks 18 nW
-and an SLVT BUFx16f 51 nW. The 3,415 gates and 1,005 tree buffers of release
-1.3 (703 of them BUFx4f) leak at most 0.11 mW, counting every buffer at the
-BUFx16f's figure. That is 1.6% of the idle budget of 15% of 47 mW, 7.05 mW,
+and an SLVT BUFx16f 51 nW. The 3,801 gates and 696 tree buffers of release
+1.6 (303 of them BUFx4f) leak at most 0.10 mW, counting every buffer at the
+BUFx16f's figure. That is 1.5% of the idle budget of 15% of 47 mW, 7.05 mW,
 and the own power check
 gives the idle and 25% load shares with the clock tree toggling. SLVT is held
-to at most 25% of cells, and release 1.3 has 4.81%.
+to at most 25% of cells, and release 1.6 has 5.57%.

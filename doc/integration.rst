@@ -166,16 +166,16 @@ every macro figure below is an estimate.
      - macros
      - from
    * - full load (``workload`` run, 4 KB writes back to back)
-     - 47.73 mW in the traffic window; 36.95 mW over the whole run
+     - 47.64 mW in the traffic window; 37.18 mW over the whole run
      - 25.36 mW from their Liberty views in the traffic window; 46.48 mW at
        the specification's per-macro figures over the whole run
-     - own power check; sign-off ``power`` (83.43 mW in all)
+     - own power check; sign-off ``power`` (83.66 mW in all)
    * - 25% load (``load25`` run)
-     - 13.16 mW, 27.6% of full load
+     - 13.31 mW, 27.9% of full load
      - 8.00 mW from their Liberty views
      - own power check
    * - idle (``idle`` run, chains enabled, no traffic)
-     - 1.03 mW, 2.2% of full load
+     - 1.23 mW, 2.6% of full load
      - 1.55 mW; no macro is enabled
      - own power check
 
@@ -186,9 +186,9 @@ counts the whole ``workload`` run, set-up included, and its mean is lower
 than the traffic window's. The power limits of the specification are judged
 on standard cells only. The IR
 analysis takes the sign-off figure at 1.25 times. The own check's figures
-and the sign-off figures are those of the layout of release 1.5, from the
-release build of commit aaf3bd7, where every load annotated all 114,556
-driver pins of the netlist (the release 1.5 record).
+and the sign-off figures are those of the layout of release 1.6, where
+every load annotated all 115,342 driver pins of the netlist (the release
+1.6 record).
 
 Power grid and bumps
 --------------------
@@ -205,10 +205,10 @@ full-load power is shared with the chip's grid above the bumps.
    :width: 640
 
 The IR map is drawn by ``make ir-map`` from the sign-off ``ir`` check of the
-release build of commit aaf3bd7: VDD on the left, VSS on the right, the worst
-pin of each 2 um bin coloured on a scale of 0 to 12.5 mV, grey where a bin
-has no pins, the macros as grey blocks. The worst drop is 11.63 mV on VDD and
-12.09 mV on VSS, 1.66% and 1.73% of the 0.7 V at which the analysis solves, with the
+release run of release 1.6: VDD on the left, VSS on the right, the worst
+pin of each 2 um bin coloured on a scale of 0 to 15 mV, grey where a bin
+has no pins, the macros as grey blocks. The worst drop is 12.00 mV on VDD and
+12.99 mV on VSS, 1.71% and 1.86% of the 0.7 V at which the analysis solves, with the
 macros' power taken from their Liberty views (an estimate). The chip's own
 drop from its bumps to the block's M9 straps comes on top.
 

@@ -418,3 +418,39 @@ marked; hold is at FF. Area is standard cells and macros.
      - 0
      - 30,743 (sign-off's cells and macros)
      - release 1.5
+   * - release 1.6 clock trials on the release 1.5 placement (copies of the flow, not kept)
+     - routed, own clock report (latest sink 355.9 to 402.4 ps)
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - not read
+     - clock tree, release 1.6
+   * - release 1.6 layout, commit 0c34f4c
+     - routed and repaired, own clock report (latest sink 353.8 ps)
+     - +15.4 (flow)
+     - 0
+     - +10.7 (flow)
+     - 0
+     - 0
+     - not read
+     - release 1.6
+   * - release 1.6 layout, sign-off record run
+     - sign-off ``--only`` nine checks with ``--record`` (PARTIAL, 9 passed)
+     - +19.0
+     - 0
+     - +10.7
+     - n/a
+     - not run
+     - 30,839 (sign-off's cells and macros)
+     - release 1.6
+   * - release 1.6, release run on the same build at commit 2198d6a
+     - sign-off ``--release`` (SIGNOFF PASS, 30 passed)
+     - +19.0
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 30,839 (sign-off's cells and macros)
+     - release 1.6
